@@ -1,0 +1,115 @@
+.. ------------------------------------------------------------------
+.. microarchitecture.rst: units, internal interfaces and pipeline
+.. ------------------------------------------------------------------
+
+=================================
+whinchat-hdr microarchitecture
+=================================
+
+1 Units
+=======
+
+The block is built from the modules below, one per file in ``rtl/``.
+
+=============  ==================================================================
+Module         Function
+=============  ==================================================================
+whinchat_hdr   top level: ports, reset synchronizers, unit instances
+pix_rx         input register, TUSER decode, line and frame protocol checks
+line_store     long-line writer, slot tags, skew check, read-back two pixels a cycle
+merge_lane     black level, short scaling, weight ramp, 5-tap smoother, blend
+compander      segment search and piecewise-linear map, 18 to 12 bits
+knee_table     staged and active knee registers on the register bus
+tile_encoder   row pairing, row SRAM, prediction, Rice coding, 4-code bit packer
+write_master   burst buffer, backlog SRAM, AXI4 write channels, records
+reg_file       AXI4-Lite slave (cfg_clk), registers and status (core_clk), irq
+sram_512x64    RM_IHPSG13_1P_512x64_c2_bm_bist wrapper with read capture flops
+sram_256x64    RM_IHPSG13_1P_256x64_c2_bm_bist wrapper with read capture flops
+clock_gate     sg13g2_slgcp_1 wrapper
+reset_sync     reset synchronizer with test bypass
+=============  ==================================================================
+
+2 Internal interfaces
+=====================
+
+All unit interfaces are on core_clk except the AXI4-Lite side of reg_file.
+Pulses last one cycle. Names below are the port names of the units.
+
+2.1 Register bus (reg_file to knee_table)
+-----------------------------------------
+
+=================  ====  ============================================================
+Signal             Bits  Meaning
+=================  ====  ============================================================
+reg_wr             1     write strobe, one cycle, at a phase edge
+reg_rd             1     read strobe, one cycle
+reg_addr           10    word address (byte address bits 11:2)
+reg_wdata          32    write data
+reg_wstrb          4     byte enables
+knee_rdata         32    read data of the knee registers, valid the cycle after reg_rd
+                         (0 outside the knee range)
+commit_load        1     load the active copies from staging (frame start with COMMIT)
+=================  ====  ============================================================
+
+2.2 Configuration (reg_file to units), active copies
+----------------------------------------------------
+
+cfg_enable, cfg_black (4 x 12 bits, color index order), cfg_ratio_shift (3),
+cfg_slope (8), cfg_thresh (12), cfg_line_tiles (6 bits, LINE_BEATS / 16),
+cfg_fb_base (25 bits, address bits 31:7), cfg_rec_base (29 bits, address bits
+31:3), frame_count (16). knee_table drives knee_x, knee_y and knee_g as flat
+vectors of KNEES entries to both companders.
+
+2.3 Events to reg_file
+----------------------
+
+frame_start (pix_rx), err_skew and err_no_long (line_store), err_protocol
+(pix_rx, tile_encoder), err_overflow and err_axi (write_master), row_pending
+(tile_encoder, level).
+
+2.4 Merged pixels (compander outputs to tile_encoder)
+-----------------------------------------------------
+
+Every beat of an accepted short line leaves the companders after a fixed
+latency, one beat a cycle, in order.
+
+=================  ====  ============================================================
+Signal             Bits  Meaning
+=================  ====  ============================================================
+px_valid           1     a companded beat is present
+px_first           1     first beat of an accepted short line
+px_line            11    row of the line, valid with px_first
+px_data            24    even column pixel in 11:0, odd column pixel in 23:12
+beat_seen          1     any s_axis beat was taken this cycle (from pix_rx, not delayed)
+=================  ====  ============================================================
+
+A line cut by a protocol error stops with px_valid low for the rest of it.
+
+2.5 Coded words (tile_encoder to write_master)
+----------------------------------------------
+
+=================  ====  ============================================================
+Signal             Bits  Meaning
+=================  ====  ============================================================
+pass_start         1     a pass begins; at least one cycle before its first word
+pass_pair          10    pair index, valid with pass_start
+word_valid         2     complete words this cycle: 2'b01 one, 2'b11 two
+word_data0         64    first word in stream order
+word_data1         64    second word
+pass_end           1     the pass is complete; after its last word and before the next
+                         pass_start
+pass_info          24    {frame[15:0], tiles[5:0], odd_present, even_present}, valid
+                         with pass_end
+=================  ====  ============================================================
+
+The write master counts the words of the pass, adds the count and the dropped
+bit to pass_info and writes the record.
+
+3 Pipeline
+==========
+
+The pipeline never stalls. Each stage register group is clocked through a
+clock_gate whose enable is the valid of the data entering it. Valid bits are
+on the free-running clock with reset. Multiplier operand registers load only
+on a valid sample. An SRAM read is requested in one cycle, its data is
+captured at the pin at the next edge, and it is used in the cycle after that.
