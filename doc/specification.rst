@@ -24,10 +24,10 @@ width, each as consecutive beats at one beat per cycle. The short line of row
 cannot stall the input. It merges two pixels per cycle while a short line
 arrives, with a fixed pipeline latency and no stall.
 
-The ports and registers are specified in the interface specification
-(``interface.rst``). This document specifies the behaviour behind them. The
-reference model in ``model/whinchat_model.py`` implements sections 4 to 9 bit
-for bit.
+The ports and registers are specified in the interface specification. This
+document specifies the behaviour behind them. The project's reference model
+implements sections 4 to 10 bit for bit, except the overflow point and AXI4
+errors, which depend on the interconnect.
 
 The data flow is shown below.
 
@@ -352,9 +352,12 @@ while a pass runs is dropped with ERR.PROTOCOL (section 4.2). Because the
 frame gap is at least six line times, the last row of a frame is flushed
 before the next frame's first short line.
 
-A live row that is cut by a protocol error keeps its beats up to the error;
-the remaining beats are the fill value and the row is flagged absent. A
-stored (pending) row that was cut is not kept.
+A live row that is cut by a protocol error keeps its beats up to the error,
+the remaining beats are the fill value, and the row is flagged absent. The
+coded values of its kept beats are not specified, because a decoder ignores an
+absent row. A stored (pending) row that was cut is not kept. A pending even
+row pairs with the next odd row only if both have the same width. Otherwise it
+is passed with fill.
 
 The pair index of a pass is the row number of either of its rows shifted
 right by one. Each pass writes its pair's data region and record whole, so a
