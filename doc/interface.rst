@@ -142,10 +142,11 @@ time                                           interleave. A short line reads th
                                                reads (skew of three lines at most).
 Row SRAM: pending row read while the next      Each word is read in the cycle before the same
 short line is written behind it                word is written. One access a cycle.
-Output FIFO SRAM: backlog written and read     The port takes one access a cycle. Writes of a
-                                               burst into the SRAM and reads of an older burst
-                                               for W alternate by burst; the order between
-                                               bursts is free, records follow their pair's
+Output FIFO SRAM: backlog written and read     The port takes one access a cycle, shared cycle
+                                               by cycle between spilling a burst and reading
+                                               an older one for W. The second half of a spill
+                                               always gets the port. The order between bursts
+                                               is free, and records follow their pair's
                                                bursts.
 Two short lines of one row pair in one line    Impossible by the line protocol; a resent row
 time                                           gives a second pass of its pair, which wins.

@@ -102,8 +102,10 @@ pass_info          24    {frame[15:0], tiles[5:0], odd_present, even_present}, v
                          with pass_end
 =================  ====  ============================================================
 
+pass_end and pass_start each take a cycle of their own, with no word in it.
 The write master counts the words of the pass, adds the count and the dropped
-bit to pass_info and writes the record.
+bit to pass_info and writes the record. The encoder's own err_protocol (a
+short line that starts while a pass runs) is ORed with pix_rx's at the top.
 
 3 Pipeline
 ==========

@@ -171,7 +171,7 @@ frame start bit is set on the first beat of row 0 of both exposures and clear
 on every other first beat. Lines never interleave beat by beat. Between frames
 the sensor sends no line for at least six line times.
 
-pix_rx flags a line protocol error (ERR.PROTOCOL) on any of these:
+The block flags a line protocol error (ERR.PROTOCOL) on any of these:
 
 - tvalid low between the first beat and the tlast beat of a line (a gap);
 - tlast on a beat other than beat LINE_BEATS - 1;
@@ -181,7 +181,7 @@ pix_rx flags a line protocol error (ERR.PROTOCOL) on any of these:
   (section 8.6), which can happen only after a flush pass or a change of
   LINE_BEATS.
 
-After an error pix_rx drops every beat up to and including the next beat with
+After an error the block drops every beat up to and including the next beat with
 tlast. A long line with an error is not stored (its line-store slot becomes
 invalid). A short line with an error is cut at the beat where the error was
 found; the rest of its row is the fill value and its row is flagged absent in
@@ -205,8 +205,8 @@ read at the first beat of each line.
 =====================
 
 The line store holds the four most recent long lines in four SRAMs. Long row
-n is written to slot ``n mod 4``, four pixels to a word (word a holds columns
-4a to 4a+3, with column 4a in bits 11:0 and column 4a+3 in bits 63:52), and
+n is written to slot ``n mod 4``, four pixels to a word (word a holds column
+4a+i in bits 16i+11 to 16i, and the other bits are 0), and
 the slot's tag records n and a valid bit. The tag becomes valid only when the
 whole line has arrived without error. Writing a new long line into a slot
 first clears its valid bit.
@@ -432,7 +432,12 @@ SRAM can take it. The master then sets ERR.OVERFLOW, discards the rest of that
 pair's words, still writes the bursts it holds, and writes the pair's record
 with the dropped bit set and the count of words accepted. The next pair starts
 with the buffer and SRAM as the previous pairs left them, and is coded and
-written whole.
+written whole. Because the SRAM takes only whole bursts from the buffer, a
+word can overflow while the SRAM still has free slots.
+
+The master holds the records of at most four pairs whose bursts are not all
+sent. A pass that starts while four are held is refused whole. ERR.OVERFLOW is
+set, and neither its data nor its record is written.
 
 10 Errors and interrupt
 =======================

@@ -1,0 +1,265 @@
+.. ------------------------------------------------------------------
+.. physical.rst: floorplan, power grid and clocking of whinchat_hdr
+.. ------------------------------------------------------------------
+
+==============================
+whinchat-hdr physical design
+==============================
+
+1 Design
+========
+
+whinchat_hdr is hardened as one flat level in IHP SG13G2. The outline is a
+4:1 rectangle that sits between the camera receiver on its north edge and the
+memory interconnect on its south edge. The six SRAMs lie along the two long
+edges with their pin rows facing the middle of the block, so the logic fills
+the channels between them and the wide region in the middle. Data enters on
+the north edge over the merge lanes, runs east through the compander and the
+tile encoder, and leaves on the south edge next to the output FIFO. Control
+enters on the west edge, at the mouth of the line-store channel.
+
+Synthesis runs in OpenROAD-flow-scripts (``flow/config.mk``). Floorplan,
+power grid and placement are the project's own OpenROAD stages
+(``flow/floorplan.tcl``, ``flow/pdn.tcl`` and ``flow/place.tcl``), each of
+which reads the database of the stage before. All figures below are from the
+first synthesis of the full RTL with 16 knees, and are recomputed by the
+floorplan stage on every run.
+
+2 Outline
+=========
+
+2.1 Sizing
+----------
+
+The core is sized at 52% utilization of the SRAMs and the standard cells,
+counted after the ABC buffers are removed and the flops are replaced by scan
+flops. The die adds the platform's core margin of 17.5 um, rounded up to whole
+sites in x and whole rows in y. With a core area *A*, margins *mx* and *my*
+and a 4:1 die of height *h*:
+
+.. code-block:: text
+
+   A = (cell area + SRAM area) / 0.52
+   (4h - 2 mx) (h - 2 my) = A
+
+The row count is rounded up, and the width is set to four times the height on
+the site grid. The following table gives the resulting figures.
+
+===========================================  ==========================
+Quantity                                     Value
+===========================================  ==========================
+Synthesized cells                            53,977
+Synthesized cells without buffers and ties   41,586
+Buffers from ABC (removed at floorplan)      12,389 (95,869 um2)
+Standard-cell area at synthesis              884,351 um2
+Flops (all scan-replaced)                    10,070
+Clock gates                                  315
+Tie cells after fan-out repair               9,217
+Cell area with scan flops and ties           1,001,669 um2
+SRAM area                                    843,693 um2
+Core target at 52%                           3,548,771 um2
+Margins (mx, my)                             17.76 um, 18.90 um
+Die                                          3,870.72 x 967.68 um
+Core                                         3,835.20 x 929.88 um
+Core utilization at floorplan                51.74%
+===========================================  ==========================
+
+Every flop of the kit has a reset pin, so each flop without a reset in the RTL
+gets its own tie cell. The ties account for 67,000 um2 of the cell area.
+
+2.2 Rows, tracks and layers
+---------------------------
+
+Rows use the kit's CoreSite (0.48 x 3.78 um). The routing tracks on Metal1 to
+Metal5 are laid at 0.48 um in x and 0.42 um in y, which matches the cell pin
+grid. Signals and clocks route on Metal2 to Metal5, with Metal1 left to pin
+access inside the cells. TopMetal1 carries only the power grid, and TopMetal2
+is left to the chip.
+
+3 SRAM placement
+================
+
+The SRAMs are found by their master names, told apart by instance name, and
+placed flush with the core edges. Each SRAM's pins lie along one long edge,
+which faces the middle of the block. The places are given below, with the
+lower-left corner of each SRAM in die coordinates.
+
+==========================  ======================  ==================  ===========  ===========
+Instance                    Macro                   Lower left (um)     Orientation  Pins face
+==========================  ======================  ==================  ===========  ===========
+u_line_store.u_ram0         512x64                  17.76, 757.44       R0           south
+u_line_store.u_ram1         512x64                  822.24, 757.44      R0           south
+u_line_store.u_ram2         512x64                  17.76, 18.90        MX           north
+u_line_store.u_ram3         512x64                  822.24, 18.90       MX           north
+u_tile_encoder.u_row_ram    512x64                  3,068.48, 757.44    R0           south
+u_write_master.u_fifo_ram   256x64                  3,068.48, 18.90     MX           north
+==========================  ======================  ==================  ===========  ===========
+
+Each SRAM carries a 10 um placement halo, and the rows are cut back by the
+same distance, so no cell sits against an SRAM. The 20 um gaps between line
+stores 0 and 1 and between line stores 2 and 3 carry hard placement
+blockages.
+
+4 Channels and regions
+======================
+
+The SRAMs leave three regions for the logic, listed below.
+
+===================  =====================  ===================  ==============================================
+Region               x (um)                 y (um)               Contents
+===================  =====================  ===================  ==============================================
+Line-store channel   17.76 to 1,606.72      220.24 to 747.44     line-store writer, capture flops, read select
+Middle region        1,616.72 to 3,058.48   18.90 to 948.78      pix_rx, merge lanes, companders, knee table
+Eastern channel      3,068.48 to 3,852.96   147.68 to 747.44     tile encoder, write master
+===================  =====================  ===================  ==============================================
+
+The register file is not fenced. Its cfg_clk port registers settle near the
+west pins and its storage near the units that read it.
+
+5 Pins
+======
+
+Pins are placed by interface, each group within the span given below. Pins on
+the north and south edges are on Metal2, and pins on the west edge on Metal3,
+at least 2 um apart.
+
+==========================================  =====  ======================  =======
+Ports                                       Edge   Span (um)               Count
+==========================================  =====  ======================  =======
+s_axis_*, core_clk                          north  x 1,716.72 to 2,958.48  40
+m_axi_*                                     south  x 2,658.48 to 3,058.48  133
+s_axil_*, irq                               west   y 220.24 to 747.44      107
+cfg_clk, core_rst_n, cfg_rst_n              west   y 220.24 to 747.44      3
+scan_en, test_mode, scan_in, scan_out       west   y 220.24 to 747.44      18
+==========================================  =====  ======================  =======
+
+The pixel span is the middle region less 100 um at each end. The AXI4 span is
+the eastern 400 um of the middle region, next to the output FIFO.
+
+6 Power grid
+============
+
+VDD and VSS form one grid. The cell rows are fed by Metal1 rails that are
+joined by via stacks to TopMetal1 stripes, which run north to south across the
+whole die and are also the block's supply pins. The SRAM supply pins (VDD!,
+VDDARRAY! and VSS!) run north to south on Metal4, so each SRAM carries its own
+Metal5 stripes from west to east, joined to the Metal4 pins below and to the
+TopMetal1 stripes above. The layers are given below.
+
+=========  ===========  =======  =======  ========================  ======================
+Layer      Direction    Width    Pitch    Offset                    Use
+=========  ===========  =======  =======  ========================  ======================
+Metal1     east-west    0.44 um  3.78 um  on the row edges          cell rails
+Metal5     east-west    1.80 um  20.0 um  VSS 4.0 um, VDD 14.0 um   over each SRAM only
+TopMetal1  north-south  2.20 um  75.6 um  VSS 13.6 um, VDD 51.4 um  stripes and block pins
+TopMetal2  none                                                     left to the chip
+=========  ===========  =======  =======  ========================  ======================
+
+Metal5 offsets count from the lower edge of each SRAM and TopMetal1 offsets
+from the west edge of the core, so VDD and VSS stripes alternate 37.8 um apart
+on TopMetal1. The periphery part of VDD! covers only the 38.8 um of an SRAM next to its pin
+edge, and the 20 um pitch puts two VDD stripes over it in either orientation.
+The grid is checked for connectivity after placement, once the repair and tie
+cells have joined the supply nets.
+
+7 Clocks and timing budgets
+===========================
+
+7.1 Clocks
+----------
+
+core_clk (8.340 ns) and cfg_clk (16.680 ns) are defined on their ports and
+timed together, with cfg_clk rising on every second core_clk edge. The
+specification's uncertainty of 0.25 ns for setup and 0.05 ns for hold applies
+to every clock. Paths between the two clocks carry another 0.10 ns, the skew
+that the integration notes allow between the two clock ports, so they see
+0.35 ns for setup and 0.15 ns for hold. Cells and nets are derated by 5% early
+and late. Inputs are driven by sg13g2_buf_4. Ports load 10 fF (s_axis_*) or
+20 fF (all others).
+
+7.2 Budgets
+-----------
+
+The budgets at the slow corner are listed below. Port delays count from the
+mean clock arrival at the registers, through ``at_mean_arrival`` of the
+sign-off tool.
+
+====================================  ======================  ============================
+Path                                  Budget                  Constraint
+====================================  ======================  ============================
+Register to register, core_clk        8.34 ns                 period
+SRAM A_CLK to capture flop            8.34 ns                 period
+Pixel input to first flop             8.34 - 3.3 ns           input delay 3.3 ns
+AXI4 inputs and outputs               8.34 - 4.2 ns           input and output delay 4.2 ns
+AXI4-Lite and irq                     16.68 - 7.5 ns          input and output delay 7.5 ns
+cfg_clk to core_clk and back          8.34 ns                 related clocks
+Scan chain ends, functional mode      8.34 - 4.2 ns           input and output delay 4.2 ns
+Resets to their synchronizers         4.17 ns                 maximum delay
+Scan shift, every port                40 - 10 ns              input and output delay 10 ns
+====================================  ======================  ============================
+
+8 Modes and exceptions
+======================
+
+The block has two modes, each with its own constraints file. In func
+(``constraints/func.sdc``) scan_en and test_mode are 0. In shift
+(``constraints/shift.sdc``) they are 1, both clocks run at 40 ns, and every
+port other than the clocks and the test controls is timed at 10 ns against its
+own clock. The implementation flow reads the functional file with the
+variable ``flow_test_free`` set. scan_en and test_mode are then left free, so
+the scan paths and the reset bypass are timed and repaired as well.
+
+Every exception and its reason are listed below.
+
+=========================================  =====  =============================================
+Exception                                  Mode   Reason
+=========================================  =====  =============================================
+case analysis 0 on scan_en                 func   scan shift is off
+case analysis 0 on test_mode               func   synchronizers and clock gates in use
+set_max_delay 4.17, core_rst_n, cfg_rst_n  func   asynchronous inputs that reach only reset
+                                                  synchronizers, bounded to half a core period
+set_false_path -hold, same ports           func   the synchronizers retime the release
+case analysis 1 on scan_en                 shift  scan flops shift and the SRAMs stay idle
+case analysis 1 on test_mode               shift  raw resets reach the flops, gates are open
+=========================================  =====  =============================================
+
+9 Scan
+======
+
+The flops are replaced by scan flops in the floorplan stage, ahead of the power
+grid, and are stitched after global placement into 8 chains on the ports
+scan_in[7:0] and scan_out[7:0], with scan_en as the shift enable. Each chain
+keeps to one clock domain, so no lockup latch is needed. The 111 cfg_clk flops
+form chain 0, and the 9,959 core_clk flops share chains 1 to 7 at up to 1,423
+flops each. The SRAMs are not in the chains. The tie cells that held scan_out
+low in the RTL are removed once the chains are stitched.
+
+10 Results after placement
+==========================
+
+The placed design holds 57,675 cells in 1,056,540 um2, which is 53.3% of the
+core with the SRAMs. Repair after global placement added 6,881 buffers. Timing
+at the slow corner, with ideal clocks, 5% OCV and the uncertainties above, is
+given below. These figures rest on the placement estimate of the wires and on
+ideal clocks, so they are estimates.
+
+================================================  ===========
+Path                                              Slack (ns)
+================================================  ===========
+Worst core_clk path, write master to W data       0.15
+SRAM read to capture flop                         1.01
+Pixel input to first flop                         4.42
+AXI4 inputs                                       1.86
+AXI4 outputs                                      3.22
+AXI4-Lite inputs                                  7.87
+AXI4-Lite outputs and irq                         8.49
+cfg_clk to core_clk                               3.37
+core_clk to cfg_clk                               2.50
+Reset recovery through the test bypass            0.65
+================================================  ===========
+
+The total negative slack is 0. The floorplan check
+(``scripts/check_floorplan.tcl``) holds the placed database to the outline,
+utilization (52% within 2 points, which covers the repair cells of placement),
+halos and blockages, SRAM places and orientations, pin edges, routing and
+supply layers, and the scan chains.
