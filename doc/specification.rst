@@ -209,7 +209,8 @@ n is written to slot ``n mod 4``, four pixels to a word (word a holds column
 4a+i in bits 16i+11 to 16i, and the other bits are 0), and
 the slot's tag records n and a valid bit. The tag becomes valid only when the
 whole line has arrived without error. Writing a new long line into a slot
-first clears its valid bit.
+first clears its valid bit, and the first beat of long row 0 clears the valid
+bits of all four slots.
 
 When short row m starts, slot ``m mod 4`` is looked up:
 
@@ -309,9 +310,11 @@ column 2j+1. The tile is padded with zero bits to a 64-bit word boundary.
 8.4 Rice parameter rule
 -----------------------
 
-Tile 0 of every pass uses k = 4. After tile t, let S be the sum of the 64
-mapped residuals m of tile t (escaped or not). Tile t+1 uses the smallest k in
-0 to 11 with ``64 * 2^k >= S``, or 11 if there is none. A decoder reads k from
+Tile 0 of every pass uses k = 4. After tile t, let S be the sum of the mapped
+residuals m of beats 1 to 15 of tile t (60 codes, escaped or not). The four
+codes of beat 0 are left out, because they are predicted from 2048 and would
+push a flat tile to a large k. Tile t+1 uses the smallest k in 0 to 11 with
+``64 * 2^k >= S``, or 11 if there is none. A decoder reads k from
 each tile's header, so every tile can be decoded from its own bits once its
 start is known, and its start follows from the lengths of the tiles before it.
 

@@ -256,7 +256,8 @@ def encode_tile(rows, tile, k):
     for row_index, column in tile_columns(tile):
         pixel = rows[row_index][column]
         mapped = map_residual(pixel - predictor(rows[row_index], column))
-        total += mapped
+        if column % TILE_PIXELS >= 2:
+            total += mapped
         code, size = rice_code(mapped, pixel, k)
         bits |= code << length
         length += size
@@ -544,7 +545,9 @@ class WhinchatModel:
         config = self.config()
         line = _Line(kind="long", row=row, width=config.line_beats, start=cycle,
                      frame=self.frame_count, config=config)
-        if exposure == 0:
+        if exposure == 0 and row == 0:
+            self.slot_valid = [False] * 4
+        elif exposure == 0:
             self.slot_valid[row % 4] = False
         elif cycle < self.pass_end:
             self._drop_line(tlast)

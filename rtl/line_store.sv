@@ -67,9 +67,13 @@ module line_store (
         assign tag_row[k] = row;
     end
 
-    // valid only once the whole line is stored
+    // Valid only once the whole line is stored. Long row 0 starts a frame
+    // and clears every slot, so a short row 0 whose long row was lost finds
+    // no stale row of the last frame and reports no long line, not skew.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            tag_valid <= 4'd0;
+        end else if (long_start & (rx_line == 11'd0)) begin
             tag_valid <= 4'd0;
         end else if (long_start) begin
             tag_valid[slot] <= 1'b0;

@@ -585,7 +585,9 @@ module tile_encoder (
         total_mapped   <= residual_mapped;
     end
 
-    assign tile_sum = (total_position.tile_start ? 19'd0 : tile_accumulator) + {4'd0, total_beat_sum};
+    // The first beat's four codes are predicted from mid-scale, not from a
+    // neighbour, so they are left out of the sum that sets the next k.
+    assign tile_sum = total_position.tile_start ? 19'd0 : tile_accumulator + {4'd0, total_beat_sum};
 
     clock_gate u_accumulator_gate (
         .clk       (clk),

@@ -339,9 +339,10 @@ package whinchat_hdr_tb_pkg;
       CONTENT_SMOOTH:
         return 1200 + (column / 40) + (row & 3);
 
-      // every residual maps to 2, so a tile sums to exactly 64 * 2^1
+      // 56 residuals map to 2 and 4 to 4, so beats 1 to 15 of a tile sum
+      // to exactly 64 * 2^1
       CONTENT_RAMP:
-        return 2049 + ((column % 32) >> 1);
+        return 2049 + ((column % 32) >> 1) + ((column % 32) >= 2 ? 1 : 0);
       default:
         return 0;
     endcase
@@ -467,7 +468,8 @@ package whinchat_hdr_tb_pkg;
             end
           end
           pixels[row_index][column] = value;
-          sum += mapped;
+          if (j != 0)
+            sum += mapped;
         end
       end
       if (incomplete)
