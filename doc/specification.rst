@@ -121,8 +121,12 @@ a synchronized copy of cfg_rst_n, so a cfg reset can never cut a register
 write in half. The core_clk flops that feed the cfg_clk domain (response
 strobes and read data) are reset synchronously from a synchronized copy of
 core_rst_n, and the slave learns of a core reset from its own synchronized
-copy of core_rst_n. While it sees the core in reset it completes any accepted
-access with SLVERR and accepts no new one. An access in flight at a core reset
+copy of core_rst_n. Its ready outputs therefore fall at the third cfg_clk
+edge after core_rst_n falls. While it sees the core in reset it completes any
+accepted access with SLVERR and accepts no new one, and an access taken in the
+two cycles before the readies fall is answered with SLVERR and not applied. A
+write whose address or data alone was taken before a core reset completes
+normally once the reset ends. An access in flight at a core reset
 therefore gets exactly one response, with OKAY if the core completed it and
 SLVERR otherwise.
 
@@ -261,7 +265,7 @@ highest k with ``X_k <= Y``. Then
 ``P = sat(Y_k + rhu((Y - X_k) * G_k, 12), 12)``.
 
 If no knee has ``X_k <= Y``, then ``P = Y_0``. Knees need not be sorted. KNEES
-is a design parameter from 8 to 32, set at 16 (section 13). After reset the
+is a design parameter from 8 to 32, set at 8 (section 13). After reset the
 table is a straight line ``P = rhu(Y, 6)`` saturated: knee 0 is (0, 0, 64) and
 every other knee is (0x3FFFF, 4095, 0).
 
@@ -492,4 +496,9 @@ load, both over 12-line windows.
 =========
 
 KNEES is the sizing parameter, allowed from 8 to 32. It is set from the first
-full synthesis to bring the cell count nearest 30,000 (see the run records).
+full synthesis to bring the cell count nearest 30,000. That synthesis gave
+41,586 cells without buffers and ties at 16 knees, against the plan's 30,000,
+mainly because the output buffer's three burst slots and the encoder's
+pipeline hold about 4,000 and 1,800 flops. Eight knees, the smallest allowed
+count, is therefore the nearest and is the value used. The run records give
+the counts at each setting.

@@ -8,7 +8,7 @@ from dataclasses import dataclass, field
 # Constants
 # ------------------------------------------------------------------
 
-KNEES             = 16
+KNEES             = 8
 FILL              = 2048
 ESCAPE_Q          = 11
 FIRST_RICE_K      = 4

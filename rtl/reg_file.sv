@@ -134,6 +134,10 @@ module reg_file (
     logic        w_held_next;
     logic        read_busy_next;
 
+    // The slave sees a core reset through its synchronized copy, so the
+    // readies fall at the third cfg edge after core_rst_n does. An address
+    // or data taken alone waits out the reset, because its other half
+    // cannot be taken.
     assign ready_ok = cfg_sync_rst_n & core_rst_cfg_n;
 
     assign aw_fire = s_axil_awvalid & s_axil_awready;
@@ -678,13 +682,14 @@ module reg_file (
     // Responses to the cfg_clk side
     // ------------------------------------------------------------------
 
-    // These flops change only at a phase edge, their reset included, so
-    // the cfg side sees every value for exactly one cfg_clk cycle.
+    // Out of reset these flops change only at a phase edge, so the cfg
+    // side sees every value for exactly one cfg_clk cycle. Their reset
+    // acts at any edge, because the phase stops while cfg_rst_n is low.
     logic read_data_clk;
 
     clock_gate u_read_data_gate (
         .clk       (core_clk),
-        .enable    (phase & (read_knee | ~core_sync_rst_n)),
+        .enable    ((phase & read_knee) | ~core_sync_rst_n),
         .test_mode (test_mode),
         .gclk      (read_data_clk)
     );
@@ -698,16 +703,14 @@ module reg_file (
     end
 
     always_ff @(posedge core_clk) begin
-        if (phase) begin
-            if (!core_sync_rst_n) begin
-                write_ack <= 1'b0;
-                read_ack  <= 1'b0;
-                irq_level <= 1'b0;
-            end else begin
-                write_ack <= wr_strobe;
-                read_ack  <= read_knee;
-                irq_level <= |(err_status & irq_enable);
-            end
+        if (!core_sync_rst_n) begin
+            write_ack <= 1'b0;
+            read_ack  <= 1'b0;
+            irq_level <= 1'b0;
+        end else if (phase) begin
+            write_ack <= wr_strobe;
+            read_ack  <= read_knee;
+            irq_level <= |(err_status & irq_enable);
         end
     end
 
@@ -727,7 +730,7 @@ module reg_file (
         !rd_strobe || ($past(rd_strobe) ? (phase && !$past(rd_strobe, 2)) : !phase));
 
     // core to cfg signals move only at a phase edge
-    response_on_phase: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    response_on_phase: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_sync_rst_n)
         $past(phase) || ({write_ack, read_ack, irq_level, read_data} == $past({write_ack, read_ack, irq_level, read_data})));
 
 endmodule

@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module whinchat_hdr #(
-    parameter int KNEES = 16
+    parameter int KNEES = 8
 ) (
     input  logic        core_clk,
     input  logic        cfg_clk,

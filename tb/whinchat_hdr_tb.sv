@@ -472,7 +472,7 @@ module whinchat_hdr_tb;
   bit          lite_r_waiting = 0;
   logic [1:0]  lite_b_previous;
   logic [33:0] lite_r_previous;
-  bit          core_reset_seen_cfg = 0;
+  int          core_reset_edges = 0;
 
   // accesses in flight when the core enters reset may end with SLVERR
   always @(negedge core_rst_n) begin
@@ -503,7 +503,9 @@ module whinchat_hdr_tb;
       lite_r_waiting = 0;
       lite_b_delay   = 0;
     end else begin
-      if (core_reset_seen_cfg && !core_rst_n && (s_axil_awready || s_axil_wready || s_axil_arready))
+      // The slave sees the core reset through its own two-stage
+      // synchronizer, so the readies fall at the third cfg_clk edge.
+      if (core_reset_edges >= 3 && (s_axil_awready || s_axil_wready || s_axil_arready))
         fail("AXI4-Lite ready high during core_rst_n");
 
       // held responses
@@ -551,7 +553,7 @@ module whinchat_hdr_tb;
         lite_read_cut = 0;
       end
     end
-    core_reset_seen_cfg = !core_rst_n;
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
   end
 
   // ----------------------------------------------------------------

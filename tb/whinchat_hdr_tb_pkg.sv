@@ -12,7 +12,7 @@ package whinchat_hdr_tb_pkg;
 
   localparam int MAX_BEATS         = 960;
   localparam int MAX_PIXELS        = 2 * MAX_BEATS;
-  localparam int KNEE_COUNT        = 16;
+  localparam int KNEE_COUNT        = 8;
   localparam int FILL_VALUE        = 2048;
   localparam int PAIR_STRIDE       = 11520;
   localparam int PAIR_WORDS        = 1440;
