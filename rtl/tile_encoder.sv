@@ -487,8 +487,8 @@ module tile_encoder (
 
     logic        residual_valid;
     position_t   residual_position;
-    logic [11:0] residual_pixel  [4];
-    logic [12:0] residual_mapped [4];
+    logic [3:0][11:0] residual_pixel;
+    logic [3:0][12:0] residual_mapped;
     logic        residual_clk;
 
     assign stored_even_column = align_half ? ram_rdata[43:32] : ram_rdata[11:0];
@@ -549,8 +549,8 @@ module tile_encoder (
 
     logic        total_valid;
     position_t   total_position;
-    logic [11:0] total_pixel  [4];
-    logic [12:0] total_mapped [4];
+    logic [3:0][11:0] total_pixel;
+    logic [3:0][12:0] total_mapped;
     logic [14:0] total_beat_sum;
     logic        total_clk;
 
@@ -606,8 +606,8 @@ module tile_encoder (
 
     logic        code_valid;
     position_t   code_position;
-    logic [11:0] code_pixel  [4];
-    logic [12:0] code_mapped [4];
+    logic [3:0][11:0] code_pixel;
+    logic [3:0][12:0] code_mapped;
     logic [3:0]  code_k;
     logic        code_clk;
 
