@@ -110,8 +110,14 @@ short line that starts while a pass runs) is ORed with pix_rx's at the top.
 3 Pipeline
 ==========
 
-The pipeline never stalls. Each stage register group is clocked through a
-clock_gate whose enable is the valid of the data entering it. Valid bits are
-on the free-running clock with reset. Multiplier operand registers load only
-on a valid sample. An SRAM read is requested in one cycle, its data is
+The pipeline never stalls. Each unit sits behind one clock_gate near the
+root of the clock tree, whose enable is true in every cycle in which the unit
+has work arriving or in flight (for a pipeline, the input valid or any stage
+valid). Below it, each stage register group is clocked through a clock_gate
+whose enable is the valid of the data entering it. Valid bits and control
+flops sit behind the unit gate, which is open whenever they can change. Only
+the reset synchronizers, the phase toggle and its two samples, the encoder's
+idle timer gate and the SRAM clock pins stay on the free-running clocks, so
+the ungated part of the tree is small at idle. Multiplier operand registers
+load only on a valid sample. An SRAM read is requested in one cycle, its data is
 captured at the pin at the next edge, and it is used in the cycle after that.

@@ -22,7 +22,8 @@ module bit_packer (
     output logic [63:0] word_data0,
     output logic [63:0] word_data1,
     output logic        pass_end,
-    output logic [23:0] pass_info
+    output logic [23:0] pass_info,
+    output logic        busy
 );
 
     // ------------------------------------------------------------------
@@ -238,6 +239,10 @@ module bit_packer (
     logic        start_now;
     logic        end_now;
     logic [1:0]  pop_count;
+
+    // beats in the stages, words in the queue, or an output to clear
+    assign busy = merge_valid | pointer_valid | window_valid | pass_open | start_marked | end_marked
+                | pass_start | pass_end | (word_valid != 2'b00);
 
     assign push_count = window_valid ? window_words : 2'd0;
 

@@ -35,10 +35,22 @@ module compander #(
 
     logic [STAGES:0] valid;
     logic [STAGES:1] stage_clk;
+    logic            map_busy;
+    logic            unit_clk;
 
     assign valid[0] = hdr_valid;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // open from an arriving sample until the last stage has drained
+    assign map_busy = |valid;
+
+    clock_gate u_unit_gate (
+        .clk       (clk),
+        .enable    (map_busy),
+        .test_mode (test_mode),
+        .gclk      (unit_clk)
+    );
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             valid[STAGES:1] <= '0;
         end else begin
@@ -48,7 +60,7 @@ module compander #(
 
     for (genvar k = 1; k <= STAGES; k++) begin : g_stage
         clock_gate u_gate (
-            .clk       (clk),
+            .clk       (unit_clk),
             .enable    (valid[k-1]),
             .test_mode (test_mode),
             .gclk      (stage_clk[k])

@@ -25,6 +25,20 @@ module knee_table #(
     // KNEE_X[k] at word 0x40 + 2k, KNEE_YG[k] at word 0x41 + 2k
     localparam logic [9:0] KNEE_BASE = 10'h040;
 
+    // ------------------------------------------------------------
+    // Unit clock
+    // ------------------------------------------------------------
+
+    // Every knee flop loads on a register access or a commit only.
+    logic unit_clk;
+
+    clock_gate u_unit_gate (
+        .clk       (clk),
+        .enable    (reg_wr | reg_rd | commit_load),
+        .test_mode (test_mode),
+        .gclk      (unit_clk)
+    );
+
     // staging values of the whole knee address range, 0 beyond KNEES - 1
     logic [17:0] stage_x [32];
     logic [11:0] stage_y [32];
@@ -56,49 +70,49 @@ module knee_table #(
 
         // staging copy, one gate per written byte
         clock_gate u_x0_gate (
-            .clk       (clk),
+            .clk       (unit_clk),
             .enable    (x_hit & reg_wstrb[0]),
             .test_mode (test_mode),
             .gclk      (byte_clk[0])
         );
 
         clock_gate u_x1_gate (
-            .clk       (clk),
+            .clk       (unit_clk),
             .enable    (x_hit & reg_wstrb[1]),
             .test_mode (test_mode),
             .gclk      (byte_clk[1])
         );
 
         clock_gate u_x2_gate (
-            .clk       (clk),
+            .clk       (unit_clk),
             .enable    (x_hit & reg_wstrb[2]),
             .test_mode (test_mode),
             .gclk      (byte_clk[2])
         );
 
         clock_gate u_y0_gate (
-            .clk       (clk),
+            .clk       (unit_clk),
             .enable    (yg_hit & reg_wstrb[0]),
             .test_mode (test_mode),
             .gclk      (byte_clk[3])
         );
 
         clock_gate u_y1_gate (
-            .clk       (clk),
+            .clk       (unit_clk),
             .enable    (yg_hit & reg_wstrb[1]),
             .test_mode (test_mode),
             .gclk      (byte_clk[4])
         );
 
         clock_gate u_g0_gate (
-            .clk       (clk),
+            .clk       (unit_clk),
             .enable    (yg_hit & reg_wstrb[2]),
             .test_mode (test_mode),
             .gclk      (byte_clk[5])
         );
 
         clock_gate u_g1_gate (
-            .clk       (clk),
+            .clk       (unit_clk),
             .enable    (yg_hit & reg_wstrb[3]),
             .test_mode (test_mode),
             .gclk      (byte_clk[6])
@@ -178,7 +192,7 @@ module knee_table #(
         logic [15:0] active_g;
 
         clock_gate u_active_gate (
-            .clk       (clk),
+            .clk       (unit_clk),
             .enable    (commit_load),
             .test_mode (test_mode),
             .gclk      (active_clk)
@@ -225,7 +239,7 @@ module knee_table #(
     end
 
     clock_gate u_read_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (reg_rd),
         .test_mode (test_mode),
         .gclk      (read_clk)

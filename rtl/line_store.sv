@@ -26,6 +26,25 @@ module line_store (
     output logic        err_no_long
 );
 
+    // ------------------------------------------------------------
+    // Unit clock
+    // ------------------------------------------------------------
+
+    logic valid1;
+    logic valid2;
+    logic line_busy;
+    logic unit_clk;
+
+    // open for a beat, the read pipeline and the error pulses
+    assign line_busy = rx_valid | valid1 | valid2 | mg_valid | err_skew | err_no_long;
+
+    clock_gate u_unit_gate (
+        .clk       (clk),
+        .enable    (line_busy),
+        .test_mode (test_mode),
+        .gclk      (unit_clk)
+    );
+
     logic [1:0] slot;
     logic       long_beat;
     logic       short_beat;
@@ -54,7 +73,7 @@ module line_store (
         assign tag_load = long_start & (slot == 2'(k));
 
         clock_gate u_tag_gate (
-            .clk       (clk),
+            .clk       (unit_clk),
             .enable    (tag_load),
             .test_mode (test_mode),
             .gclk      (tag_clk)
@@ -70,7 +89,7 @@ module line_store (
     // Valid only once the whole line is stored. Long row 0 starts a frame
     // and clears every slot, so a short row 0 whose long row was lost finds
     // no stale row of the last frame and reports no long line, not skew.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             tag_valid <= 4'd0;
         end else if (long_start & (rx_line == 11'd0)) begin
@@ -103,7 +122,7 @@ module line_store (
     assign accept    = hit_valid & row_match;
     assign merging   = short_beat & (rx_first ? accept : merge_active);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             merge_active <= 1'b0;
             err_skew     <= 1'b0;
@@ -128,7 +147,7 @@ module line_store (
     logic [3:0][63:0] ram_rdata;
 
     clock_gate u_even_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (long_beat & ~rx_beat[0]),
         .test_mode (test_mode),
         .gclk      (even_clk)
@@ -142,7 +161,8 @@ module line_store (
                         4'd0, even_data[23:12], 4'd0, even_data[11:0]};
 
     sram_512x64 u_ram0 (
-        .clk       (clk),
+        .macro_clk (clk),
+        .clk       (unit_clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -154,7 +174,8 @@ module line_store (
     );
 
     sram_512x64 u_ram1 (
-        .clk       (clk),
+        .macro_clk (clk),
+        .clk       (unit_clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -166,7 +187,8 @@ module line_store (
     );
 
     sram_512x64 u_ram2 (
-        .clk       (clk),
+        .macro_clk (clk),
+        .clk       (unit_clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -178,7 +200,8 @@ module line_store (
     );
 
     sram_512x64 u_ram3 (
-        .clk       (clk),
+        .macro_clk (clk),
+        .clk       (unit_clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -195,14 +218,12 @@ module line_store (
 
     // A word read at an even beat is captured two edges later and
     // serves that beat and the odd beat after it.
-    logic        valid1;
     logic        first1;
     logic [10:0] line1;
     logic [23:0] short1;
     logic [1:0]  slot1;
     logic        odd1;
     logic        delay1_clk;
-    logic        valid2;
     logic        first2;
     logic [10:0] line2;
     logic [23:0] short2;
@@ -210,7 +231,7 @@ module line_store (
     logic        odd2;
     logic        delay2_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             valid1   <= 1'b0;
             valid2   <= 1'b0;
@@ -223,7 +244,7 @@ module line_store (
     end
 
     clock_gate u_delay1_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (merging),
         .test_mode (test_mode),
         .gclk      (delay1_clk)
@@ -238,7 +259,7 @@ module line_store (
     end
 
     clock_gate u_delay2_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (valid1),
         .test_mode (test_mode),
         .gclk      (delay2_clk)
@@ -264,7 +285,7 @@ module line_store (
     assign read_pair = odd2 ? {read_word[59:48], read_word[43:32]} : {read_word[27:16], read_word[11:0]};
 
     clock_gate u_output_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (valid2),
         .test_mode (test_mode),
         .gclk      (output_clk)

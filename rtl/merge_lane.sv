@@ -34,10 +34,22 @@ module merge_lane #(
 
     logic [STAGES:0] valid;
     logic [STAGES:1] stage_clk;
+    logic            lane_busy;
+    logic            unit_clk;
 
     assign valid[0] = in_valid;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // open from an arriving sample until the last stage has drained
+    assign lane_busy = |valid;
+
+    clock_gate u_unit_gate (
+        .clk       (clk),
+        .enable    (lane_busy),
+        .test_mode (test_mode),
+        .gclk      (unit_clk)
+    );
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             valid[STAGES:1] <= '0;
         end else begin
@@ -47,7 +59,7 @@ module merge_lane #(
 
     for (genvar k = 1; k <= STAGES; k++) begin : g_stage
         clock_gate u_gate (
-            .clk       (clk),
+            .clk       (unit_clk),
             .enable    (valid[k-1]),
             .test_mode (test_mode),
             .gclk      (stage_clk[k])

@@ -29,17 +29,37 @@ module pix_rx (
 );
 
     // ------------------------------------------------------------
+    // Unit clock
+    // ------------------------------------------------------------
+
+    logic in_valid;
+    logic line_open;
+    logic rx_busy;
+    logic unit_clk;
+
+    // An arriving beat opens the gate in the cycle it is sampled, so the
+    // input is never missed. A line in progress keeps it open for the gap
+    // check, and each event flop gets the edge that clears it.
+    assign rx_busy = s_axis_tvalid | in_valid | line_open | rx_valid | frame_start | err_protocol;
+
+    clock_gate u_unit_gate (
+        .clk       (clk),
+        .enable    (rx_busy),
+        .test_mode (test_mode),
+        .gclk      (unit_clk)
+    );
+
+    // ------------------------------------------------------------
     // Input register
     // ------------------------------------------------------------
 
-    logic        in_valid;
     logic [23:0] in_data;
     logic [12:0] in_user;
     logic        in_last;
     logic        input_clk;
 
     clock_gate u_input_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (s_axis_tvalid),
         .test_mode (test_mode),
         .gclk      (input_clk)
@@ -51,7 +71,7 @@ module pix_rx (
         in_last <= s_axis_tlast;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             in_valid <= 1'b0;
         end else begin
@@ -65,7 +85,6 @@ module pix_rx (
     // Line framing and checks
     // ------------------------------------------------------------
 
-    logic       line_open;
     logic       line_ok;
     logic       first_beat;
     logic       frame_mismatch;
@@ -100,7 +119,7 @@ module pix_rx (
 
     assign forward = start_ok | continue_ok;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             line_open <= 1'b0;
             line_ok   <= 1'b0;
@@ -120,7 +139,7 @@ module pix_rx (
     logic start_clk;
 
     clock_gate u_beat_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (forward),
         .test_mode (test_mode),
         .gclk      (beat_clk)
@@ -135,7 +154,7 @@ module pix_rx (
 
     // row and exposure, held for the whole line
     clock_gate u_start_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (start_ok),
         .test_mode (test_mode),
         .gclk      (start_clk)
@@ -150,7 +169,7 @@ module pix_rx (
     // Events
     // ------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             rx_valid     <= 1'b0;
             frame_start  <= 1'b0;

@@ -164,10 +164,37 @@ module reg_file (
     assign read_respond   = ~s_axil_rvalid & read_busy & (read_ack | ~core_rst_cfg_n);
     assign read_busy_next = (read_busy | ar_fire) & ~r_fire;
 
-    // request state
+    // The port clock runs while a request, a held half, a strobe or a
+    // response is in flight, and for one edge whenever a ready or irq
+    // output differs from the value it is about to load.
+    logic port_busy;
+    logic port_clk;
+
+    assign port_busy = s_axil_awvalid | s_axil_wvalid | s_axil_arvalid
+                     | aw_held | w_held | write_sent | wr_strobe | read_busy | rd_strobe
+                     | s_axil_bvalid | s_axil_rvalid
+                     | (s_axil_awready ^ ready_ok) | (s_axil_wready ^ ready_ok) | (s_axil_arready ^ ready_ok)
+                     | (irq ^ irq_level) | ~cfg_sync_rst_n;
+
+    clock_gate u_port_gate (
+        .clk       (cfg_clk),
+        .enable    (port_busy),
+        .test_mode (test_mode),
+        .gclk      (port_clk)
+    );
+
+    // phase reference, never gated
     always_ff @(posedge cfg_clk) begin
         if (!cfg_sync_rst_n) begin
             phase_toggle <= 1'b0;
+        end else begin
+            phase_toggle <= ~phase_toggle;
+        end
+    end
+
+    // request state
+    always_ff @(posedge port_clk) begin
+        if (!cfg_sync_rst_n) begin
             aw_held      <= 1'b0;
             w_held       <= 1'b0;
             write_sent   <= 1'b0;
@@ -175,7 +202,6 @@ module reg_file (
             read_busy    <= 1'b0;
             rd_strobe    <= 1'b0;
         end else begin
-            phase_toggle <= ~phase_toggle;
             aw_held      <= aw_held_next;
             w_held       <= w_held_next;
             write_sent   <= (write_sent | write_issue) & ~b_fire;
@@ -191,21 +217,21 @@ module reg_file (
     logic ar_clk;
 
     clock_gate u_aw_gate (
-        .clk       (cfg_clk),
+        .clk       (port_clk),
         .enable    (aw_fire | ~cfg_sync_rst_n),
         .test_mode (test_mode),
         .gclk      (aw_clk)
     );
 
     clock_gate u_w_gate (
-        .clk       (cfg_clk),
+        .clk       (port_clk),
         .enable    (w_fire | ~cfg_sync_rst_n),
         .test_mode (test_mode),
         .gclk      (w_clk)
     );
 
     clock_gate u_ar_gate (
-        .clk       (cfg_clk),
+        .clk       (port_clk),
         .enable    (ar_fire | ~cfg_sync_rst_n),
         .test_mode (test_mode),
         .gclk      (ar_clk)
@@ -241,7 +267,7 @@ module reg_file (
     logic bresp_error;
     logic rresp_error;
 
-    always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    always_ff @(posedge port_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             s_axil_awready <= 1'b0;
             s_axil_wready  <= 1'b0;
@@ -280,7 +306,7 @@ module reg_file (
     logic rdata_clk;
 
     clock_gate u_rdata_gate (
-        .clk       (cfg_clk),
+        .clk       (port_clk),
         .enable    (read_respond),
         .test_mode (test_mode),
         .gclk      (rdata_clk)
@@ -317,6 +343,29 @@ module reg_file (
 
     assign write_apply = phase & wr_strobe & core_sync_rst_n;
     assign read_start  = phase & rd_strobe & core_sync_rst_n;
+
+    // storage clock
+    logic       read_pending;
+    logic       read_knee;
+    logic       irq_wanted;
+    logic       response_change;
+    logic       storage_busy;
+    logic       storage_clk;
+    logic [4:0] irq_enable;
+    logic [4:0] err_status;
+    logic [4:0] err_set;
+
+    assign irq_wanted      = |(err_status & irq_enable);
+    assign response_change = phase & ((write_ack ^ wr_strobe) | (read_ack ^ read_knee) | (irq_level ^ irq_wanted));
+    assign storage_busy    = write_apply | read_start | read_pending | read_knee | frame_start | (|err_set)
+                           | response_change | ~core_sync_rst_n;
+
+    clock_gate u_storage_gate (
+        .clk       (core_clk),
+        .enable    (storage_busy),
+        .test_mode (test_mode),
+        .gclk      (storage_clk)
+    );
 
     // write decode
     logic [31:0] write_mask;
@@ -356,9 +405,6 @@ module reg_file (
     logic       ctrl_enable;
     logic       ctrl_commit;
     logic       commit_set;
-    logic [4:0] irq_enable;
-    logic [4:0] err_status;
-    logic [4:0] err_set;
     logic [4:0] err_clear;
     logic       err_protocol;
 
@@ -370,7 +416,7 @@ module reg_file (
     assign err_set      = {err_axi, err_overflow, err_protocol, err_no_long, err_skew};
     assign err_clear    = write_err ? (w_data[4:0] & write_mask[4:0]) : 5'd0;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    always_ff @(posedge storage_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             ctrl_enable <= 1'b0;
             ctrl_commit <= 1'b0;
@@ -397,7 +443,7 @@ module reg_file (
     logic frame_clk;
 
     clock_gate u_frame_gate (
-        .clk       (core_clk),
+        .clk       (storage_clk),
         .enable    (frame_start),
         .test_mode (test_mode),
         .gclk      (frame_clk)
@@ -467,49 +513,49 @@ module reg_file (
     logic rec_base_clk;
 
     clock_gate u_black01_gate (
-        .clk       (core_clk),
+        .clk       (storage_clk),
         .enable    (write_black01),
         .test_mode (test_mode),
         .gclk      (black01_clk)
     );
 
     clock_gate u_black23_gate (
-        .clk       (core_clk),
+        .clk       (storage_clk),
         .enable    (write_black23),
         .test_mode (test_mode),
         .gclk      (black23_clk)
     );
 
     clock_gate u_merge_gate (
-        .clk       (core_clk),
+        .clk       (storage_clk),
         .enable    (write_merge),
         .test_mode (test_mode),
         .gclk      (merge_clk)
     );
 
     clock_gate u_thresh_gate (
-        .clk       (core_clk),
+        .clk       (storage_clk),
         .enable    (write_thresh),
         .test_mode (test_mode),
         .gclk      (thresh_clk)
     );
 
     clock_gate u_line_beats_gate (
-        .clk       (core_clk),
+        .clk       (storage_clk),
         .enable    (write_line_beats),
         .test_mode (test_mode),
         .gclk      (line_beats_clk)
     );
 
     clock_gate u_fb_base_gate (
-        .clk       (core_clk),
+        .clk       (storage_clk),
         .enable    (write_fb_base),
         .test_mode (test_mode),
         .gclk      (fb_base_clk)
     );
 
     clock_gate u_rec_base_gate (
-        .clk       (core_clk),
+        .clk       (storage_clk),
         .enable    (write_rec_base),
         .test_mode (test_mode),
         .gclk      (rec_base_clk)
@@ -584,7 +630,7 @@ module reg_file (
     logic active_clk;
 
     clock_gate u_active_gate (
-        .clk       (core_clk),
+        .clk       (storage_clk),
         .enable    (commit_load),
         .test_mode (test_mode),
         .gclk      (active_clk)
@@ -618,15 +664,13 @@ module reg_file (
     // the read, so a write taken at the same edge is seen. The knee table
     // answers one cycle later, at the next phase edge.
     logic [9:0]  read_addr;
-    logic        read_pending;
-    logic        read_knee;
     logic [31:0] read_word;
     logic [31:0] read_value;
     logic        read_addr_clk;
     logic        read_word_clk;
 
     clock_gate u_read_addr_gate (
-        .clk       (core_clk),
+        .clk       (storage_clk),
         .enable    (read_start),
         .test_mode (test_mode),
         .gclk      (read_addr_clk)
@@ -636,7 +680,7 @@ module reg_file (
         read_addr <= ar_addr;
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge storage_clk) begin
         if (!core_sync_rst_n) begin
             read_pending <= 1'b0;
             read_knee    <= 1'b0;
@@ -668,7 +712,7 @@ module reg_file (
     end
 
     clock_gate u_read_word_gate (
-        .clk       (core_clk),
+        .clk       (storage_clk),
         .enable    (read_pending),
         .test_mode (test_mode),
         .gclk      (read_word_clk)
@@ -688,7 +732,7 @@ module reg_file (
     logic read_data_clk;
 
     clock_gate u_read_data_gate (
-        .clk       (core_clk),
+        .clk       (storage_clk),
         .enable    ((phase & read_knee) | ~core_sync_rst_n),
         .test_mode (test_mode),
         .gclk      (read_data_clk)
@@ -702,7 +746,7 @@ module reg_file (
         end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge storage_clk) begin
         if (!core_sync_rst_n) begin
             write_ack <= 1'b0;
             read_ack  <= 1'b0;
@@ -710,7 +754,7 @@ module reg_file (
         end else if (phase) begin
             write_ack <= wr_strobe;
             read_ack  <= read_knee;
-            irq_level <= |(err_status & irq_enable);
+            irq_level <= irq_wanted;
         end
     end
 
@@ -718,19 +762,22 @@ module reg_file (
     // Phase rule checks
     // ==================================================================
 
+    // Test mode opens every clock gate and bypasses the reset
+    // synchronizers, so the phase rules hold in functional mode only.
+
     // phase marks every second core edge
-    phase_alternates: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    phase_alternates: assert property (@(posedge core_clk) disable iff (!core_rst_n || test_mode)
         !(phase && $past(phase)));
 
     // a cfg strobe spans one phase edge: low phase first, then high
-    write_strobe_once: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    write_strobe_once: assert property (@(posedge core_clk) disable iff (!core_rst_n || test_mode)
         !wr_strobe || ($past(wr_strobe) ? (phase && !$past(wr_strobe, 2)) : !phase));
 
-    read_strobe_once: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    read_strobe_once: assert property (@(posedge core_clk) disable iff (!core_rst_n || test_mode)
         !rd_strobe || ($past(rd_strobe) ? (phase && !$past(rd_strobe, 2)) : !phase));
 
     // core to cfg signals move only at a phase edge
-    response_on_phase: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_sync_rst_n)
+    response_on_phase: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_sync_rst_n || test_mode)
         $past(phase) || ({write_ack, read_ack, irq_level, read_data} == $past({write_ack, read_ack, irq_level, read_data})));
 
 endmodule

@@ -3,6 +3,7 @@
 // ------------------------------------------------------------------
 
 module sram_256x64 (
+    input  logic        macro_clk,
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
@@ -22,8 +23,11 @@ module sram_256x64 (
     // memory is idle in shift and in every cycle without an access
     assign access = (read | write) & ~scan_en;
 
+    // The macro stays on the free-running clock, so that the clock tree
+    // can move A_CLK early along its buffers. The capture logic runs on
+    // the unit's clock, which is open whenever the macro is accessed.
     RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
-        .A_CLK       (clk),
+        .A_CLK       (macro_clk),
         .A_MEN       (access),
         .A_WEN       (write),
         .A_REN       (read),

@@ -50,10 +50,40 @@ module tile_encoder (
     endfunction
 
     // ------------------------------------------------------------------
+    // Unit clock
+    // ------------------------------------------------------------------
+
+    logic input_valid;
+    logic pass_active;
+    logic live_on;
+    logic pending_valid;
+    logic idle_done;
+    logic fetch_valid;
+    logic align_valid;
+    logic residual_valid;
+    logic total_valid;
+    logic code_valid;
+    logic packer_busy;
+    logic encoder_busy;
+    logic unit_clk;
+
+    // A pending row due for its flush opens the gate for the cycle that
+    // starts the pass. The flush timer itself runs on the free clock.
+    assign encoder_busy = px_valid | input_valid | pass_active | live_on | (pending_valid & idle_done)
+                        | fetch_valid | align_valid | residual_valid | total_valid | code_valid
+                        | err_protocol | packer_busy;
+
+    clock_gate u_unit_gate (
+        .clk       (clk),
+        .enable    (encoder_busy),
+        .test_mode (test_mode),
+        .gclk      (unit_clk)
+    );
+
+    // ------------------------------------------------------------------
     // Input register
     // ------------------------------------------------------------------
 
-    logic        input_valid;
     logic        input_first;
     logic [10:0] input_line;
     logic [5:0]  input_tiles;
@@ -61,7 +91,7 @@ module tile_encoder (
     logic        input_clk;
     logic        line_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             input_valid <= 1'b0;
             input_first <= 1'b0;
@@ -72,7 +102,7 @@ module tile_encoder (
     end
 
     clock_gate u_input_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (px_valid),
         .test_mode (test_mode),
         .gclk      (input_clk)
@@ -83,7 +113,7 @@ module tile_encoder (
     end
 
     clock_gate u_line_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (px_valid & px_first),
         .test_mode (test_mode),
         .gclk      (line_clk)
@@ -99,11 +129,9 @@ module tile_encoder (
     // Row pairing
     // ------------------------------------------------------------------
 
-    logic        pending_valid;
     logic [10:0] pending_line;
     logic [5:0]  pending_tiles;
 
-    logic        pass_active;
     logic [9:0]  pass_count;
     logic [5:0]  pass_tiles;
     logic        pass_even_stored;
@@ -114,14 +142,12 @@ module tile_encoder (
     logic [9:0]  pass_index;
     logic [23:0] pass_summary;
 
-    logic        live_on;
     logic [9:0]  live_count;
     logic [5:0]  live_tiles;
     logic [10:0] live_line;
     logic        live_store;
 
     logic [13:0] idle_count;
-    logic        idle_done;
 
     logic        line_start;
     logic        line_accept;
@@ -210,7 +236,7 @@ module tile_encoder (
     assign beat_position.tile_end   = &pass_count[3:0];
 
     // pairing state
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_valid <= 1'b0;
             pass_active   <= 1'b0;
@@ -233,7 +259,7 @@ module tile_encoder (
     logic pending_clk;
 
     clock_gate u_pending_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (store_done),
         .test_mode (test_mode),
         .gclk      (pending_clk)
@@ -251,7 +277,7 @@ module tile_encoder (
     logic pass_summary_clk;
 
     clock_gate u_pass_count_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (beat_valid),
         .test_mode (test_mode),
         .gclk      (pass_count_clk)
@@ -268,7 +294,7 @@ module tile_encoder (
     end
 
     clock_gate u_pass_setup_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (pass_go),
         .test_mode (test_mode),
         .gclk      (pass_setup_clk)
@@ -284,7 +310,7 @@ module tile_encoder (
     end
 
     clock_gate u_pass_missing_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (beat_valid),
         .test_mode (test_mode),
         .gclk      (pass_missing_clk)
@@ -295,7 +321,7 @@ module tile_encoder (
     end
 
     clock_gate u_pass_summary_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (beat_valid & beat_last),
         .test_mode (test_mode),
         .gclk      (pass_summary_clk)
@@ -314,7 +340,7 @@ module tile_encoder (
     logic live_setup_clk;
 
     clock_gate u_live_count_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (live_beat),
         .test_mode (test_mode),
         .gclk      (live_count_clk)
@@ -329,7 +355,7 @@ module tile_encoder (
     end
 
     clock_gate u_live_setup_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (line_accept),
         .test_mode (test_mode),
         .gclk      (live_setup_clk)
@@ -353,9 +379,11 @@ module tile_encoder (
         .gclk      (idle_clk)
     );
 
+    // A row becomes pending only after beats have restarted the count,
+    // so the timer leaves reset expired and stays still while idle.
     always_ff @(posedge idle_clk or negedge rst_n) begin
         if (!rst_n) begin
-            idle_count <= 14'd0;
+            idle_count <= FLUSH_IDLE_CYCLES;
         end else if (beat_seen) begin
             idle_count <= 14'd0;
         end else begin
@@ -384,7 +412,8 @@ module tile_encoder (
                           4'd0, fetch_data[23:12], 4'd0, fetch_data[11:0]};
 
     sram_512x64 u_row_ram (
-        .clk       (clk),
+        .macro_clk (clk),
+        .clk       (unit_clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -399,7 +428,6 @@ module tile_encoder (
     // Fetch and align stages (SRAM latency)
     // ------------------------------------------------------------------
 
-    logic        fetch_valid;
     position_t   fetch_position;
     logic        fetch_half;
     logic        fetch_even_stored;
@@ -409,7 +437,6 @@ module tile_encoder (
     logic        fetch_data_clk;
     logic        fetch_clk;
 
-    logic        align_valid;
     position_t   align_position;
     logic        align_half;
     logic        align_even_stored;
@@ -419,7 +446,7 @@ module tile_encoder (
     logic [23:0] align_data;
     logic        align_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_valid <= 1'b0;
             align_valid <= 1'b0;
@@ -431,7 +458,7 @@ module tile_encoder (
 
     // the previous beat is also the low half of an SRAM write
     clock_gate u_fetch_data_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (input_valid),
         .test_mode (test_mode),
         .gclk      (fetch_data_clk)
@@ -442,7 +469,7 @@ module tile_encoder (
     end
 
     clock_gate u_fetch_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (beat_valid),
         .test_mode (test_mode),
         .gclk      (fetch_clk)
@@ -458,7 +485,7 @@ module tile_encoder (
     end
 
     clock_gate u_align_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (fetch_valid),
         .test_mode (test_mode),
         .gclk      (align_clk)
@@ -485,7 +512,6 @@ module tile_encoder (
     logic [12:0] difference   [4];
     logic [12:0] mapped       [4];
 
-    logic        residual_valid;
     position_t   residual_position;
     logic [3:0][11:0] residual_pixel;
     logic [3:0][12:0] residual_mapped;
@@ -518,7 +544,7 @@ module tile_encoder (
                                                  : {difference[i][11:0], 1'b0};
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             residual_valid <= 1'b0;
         end else begin
@@ -527,7 +553,7 @@ module tile_encoder (
     end
 
     clock_gate u_residual_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (align_valid),
         .test_mode (test_mode),
         .gclk      (residual_clk)
@@ -547,7 +573,6 @@ module tile_encoder (
 
     logic [14:0] beat_sum;
 
-    logic        total_valid;
     position_t   total_position;
     logic [3:0][11:0] total_pixel;
     logic [3:0][12:0] total_mapped;
@@ -563,7 +588,7 @@ module tile_encoder (
                     + {2'd0, residual_mapped[2]}
                     + {2'd0, residual_mapped[3]};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             total_valid <= 1'b0;
         end else begin
@@ -572,7 +597,7 @@ module tile_encoder (
     end
 
     clock_gate u_total_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (residual_valid),
         .test_mode (test_mode),
         .gclk      (total_clk)
@@ -590,7 +615,7 @@ module tile_encoder (
     assign tile_sum = total_position.tile_start ? 19'd0 : tile_accumulator + {4'd0, total_beat_sum};
 
     clock_gate u_accumulator_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (total_valid),
         .test_mode (test_mode),
         .gclk      (accumulator_clk)
@@ -604,7 +629,6 @@ module tile_encoder (
     // Rice coding
     // ------------------------------------------------------------------
 
-    logic        code_valid;
     position_t   code_position;
     logic [3:0][11:0] code_pixel;
     logic [3:0][12:0] code_mapped;
@@ -614,7 +638,7 @@ module tile_encoder (
     logic [91:0] beat_codes;
     logic [19:0] beat_lengths;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             code_valid <= 1'b0;
         end else begin
@@ -623,7 +647,7 @@ module tile_encoder (
     end
 
     clock_gate u_code_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (total_valid),
         .test_mode (test_mode),
         .gclk      (code_clk)
@@ -656,7 +680,7 @@ module tile_encoder (
     // ------------------------------------------------------------------
 
     bit_packer u_bit_packer (
-        .clk          (clk),
+        .clk          (unit_clk),
         .rst_n        (rst_n),
         .test_mode    (test_mode),
         .beat_valid   (code_valid),
@@ -675,7 +699,8 @@ module tile_encoder (
         .word_data0   (word_data0),
         .word_data1   (word_data1),
         .pass_end     (pass_end),
-        .pass_info    (pass_info)
+        .pass_info    (pass_info),
+        .busy         (packer_busy)
     );
 
 endmodule

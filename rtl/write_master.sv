@@ -50,6 +50,9 @@ module write_master (
     localparam int COMMIT_LEAD       = 5;
     localparam int COMMIT_LEAD_TIGHT = 3;
 
+    // unit clock, gated at the end of the module
+    logic unit_clk;
+
     // ------------------------------------------------------------
     // Pass bookkeeping
     // ------------------------------------------------------------
@@ -95,13 +98,21 @@ module write_master (
     assign pass_refuse = pass_start & rec_valid[rec_tail];
     assign pass_close  = pass_end & pass_open;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic pass_clk;
+
+    clock_gate u_pass_gate (
+        .clk       (unit_clk),
+        .enable    (pass_start | pass_end | (word_valid != 2'b00)),
+        .test_mode (test_mode),
+        .gclk      (pass_clk)
+    );
+
+    always_ff @(posedge pass_clk or negedge rst_n) begin
         if (!rst_n) begin
             pass_open    <= 1'b0;
             pass_dropped <= 1'b0;
             pass_tag     <= '0;
             pass_words   <= '0;
-            err_overflow <= 1'b0;
         end else begin
             if (pass_start) begin
                 pass_open <= pass_accept;
@@ -124,7 +135,13 @@ module write_master (
             end else begin
                 pass_words <= pass_words + 11'(words_in);
             end
+        end
+    end
 
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            err_overflow <= 1'b0;
+        end else begin
             err_overflow <= drop | pass_refuse;
         end
     end
@@ -139,7 +156,7 @@ module write_master (
     logic        offset_clk;
 
     clock_gate u_offset_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (pass_accept),
         .test_mode (test_mode),
         .gclk      (offset_clk)
@@ -152,13 +169,27 @@ module write_master (
 
     // A burst keeps its index in the pass, and the pair's base is added
     // when its AW is loaded.
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic index_clk;
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
-            base_load   <= 1'b0;
-            burst_index <= '0;
+            base_load <= 1'b0;
         end else begin
             base_load <= pass_accept;
+        end
+    end
 
+    clock_gate u_index_gate (
+        .clk       (unit_clk),
+        .enable    (pass_accept | burst_close),
+        .test_mode (test_mode),
+        .gclk      (index_clk)
+    );
+
+    always_ff @(posedge index_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            burst_index <= '0;
+        end else begin
             if (pass_accept) begin
                 burst_index <= '0;
             end else if (burst_close) begin
@@ -171,7 +202,16 @@ module write_master (
     // Record queue
     // ------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic record_clk;
+
+    clock_gate u_record_gate (
+        .clk       (unit_clk),
+        .enable    (pass_start | pass_end | rec_pop | rec_ready),
+        .test_mode (test_mode),
+        .gclk      (record_clk)
+    );
+
+    always_ff @(posedge record_clk or negedge rst_n) begin
         if (!rst_n) begin
             rec_valid     <= '0;
             rec_ended     <= '0;
@@ -213,6 +253,7 @@ module write_master (
     for (genvar r = 0; r < RECORDS; r++) begin : g_record
         logic        opened;
         logic        finished;
+        logic        pending_clk;
         logic        start_clk;
         logic        base_clk;
         logic        end_clk;
@@ -228,7 +269,14 @@ module write_master (
         assign opened   = burst_close & (pass_tag == 2'(r));
         assign finished = burst_done & (burst_done_tag == 2'(r));
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        clock_gate u_pending_gate (
+            .clk       (unit_clk),
+            .enable    (opened | finished),
+            .test_mode (test_mode),
+            .gclk      (pending_clk)
+        );
+
+        always_ff @(posedge pending_clk or negedge rst_n) begin
             if (!rst_n) begin
                 pending <= '0;
             end else begin
@@ -239,7 +287,7 @@ module write_master (
         assign rec_pending[r] = pending;
 
         clock_gate u_start_gate (
-            .clk       (clk),
+            .clk       (unit_clk),
             .enable    (pass_accept & (rec_tail == 2'(r))),
             .test_mode (test_mode),
             .gclk      (start_clk)
@@ -251,7 +299,7 @@ module write_master (
         end
 
         clock_gate u_base_gate (
-            .clk       (clk),
+            .clk       (unit_clk),
             .enable    (base_load & (pass_tag == 2'(r))),
             .test_mode (test_mode),
             .gclk      (base_clk)
@@ -262,7 +310,7 @@ module write_master (
         end
 
         clock_gate u_end_gate (
-            .clk       (clk),
+            .clk       (unit_clk),
             .enable    (pass_close & (pass_tag == 2'(r))),
             .test_mode (test_mode),
             .gclk      (end_clk)
@@ -389,7 +437,16 @@ module write_master (
     assign burst_close = fill_valid & ((take0 & fill_last) | (take1 & (fill_word == 4'd14)) | pass_close);
     assign burst_open  = (take0 & ~fill_valid) | (take1 & fill_valid & fill_last);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic fill_clk;
+
+    clock_gate u_fill_gate (
+        .clk       (unit_clk),
+        .enable    (fill_valid | (word_valid != 2'b00)),
+        .test_mode (test_mode),
+        .gclk      (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk or negedge rst_n) begin
         if (!rst_n) begin
             fill_valid <= 1'b0;
             fill_slot  <= '0;
@@ -406,7 +463,16 @@ module write_master (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic used_clk;
+
+    clock_gate u_used_gate (
+        .clk       (unit_clk),
+        .enable    ((word_valid != 2'b00) | release_pending | spill_active),
+        .test_mode (test_mode),
+        .gclk      (used_clk)
+    );
+
+    always_ff @(posedge used_clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_used <= '0;
         end else begin
@@ -438,7 +504,7 @@ module write_master (
             assign write1 = take1 & (word1_slot == 2'(s)) & (word1_index == 4'(i));
 
             clock_gate u_word_gate (
-                .clk       (clk),
+                .clk       (unit_clk),
                 .enable    (write0 | write1),
                 .test_mode (test_mode),
                 .gclk      (word_clk)
@@ -454,7 +520,7 @@ module write_master (
         assign close_here = burst_close & (fill_slot == 2'(s));
 
         clock_gate u_meta_gate (
-            .clk       (clk),
+            .clk       (unit_clk),
             .enable    (close_here),
             .test_mode (test_mode),
             .gclk      (meta_clk)
@@ -504,7 +570,16 @@ module write_master (
     assign ready_shifted = ready_pop ? (ready_list >> 2) : ready_list;
     assign ready_index   = ready_count - 2'(ready_pop);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic ready_clk;
+
+    clock_gate u_ready_gate (
+        .clk       (unit_clk),
+        .enable    (fill_valid | (ready_count != 2'd0)),
+        .test_mode (test_mode),
+        .gclk      (ready_clk)
+    );
+
+    always_ff @(posedge ready_clk or negedge rst_n) begin
         if (!rst_n) begin
             ready_list  <= '0;
             ready_count <= '0;
@@ -558,7 +633,16 @@ module write_master (
     assign spill_freed = spill_last & ~spill_reused;
     assign spill_start = (~spill_active | spill_last) & (ready_count != 2'd0) & ~commit_fresh & (buffer_room <= 3'd1) & (sram_used != 5'd16);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic spill_clk;
+
+    clock_gate u_spill_gate (
+        .clk       (unit_clk),
+        .enable    (spill_start | spill_active),
+        .test_mode (test_mode),
+        .gclk      (spill_clk)
+    );
+
+    always_ff @(posedge spill_clk or negedge rst_n) begin
         if (!rst_n) begin
             spill_active   <= 1'b0;
             spill_slot     <= '0;
@@ -603,7 +687,7 @@ module write_master (
         logic [1:0]  tag;
 
         clock_gate u_meta_gate (
-            .clk       (clk),
+            .clk       (unit_clk),
             .enable    (spill_start & (sram_write_ptr == 4'(b))),
             .test_mode (test_mode),
             .gclk      (meta_clk)
@@ -626,7 +710,16 @@ module write_master (
     assign read_issue     = read_want & ~spill_write;
     assign read_burst_end = read_issue & (read_word == 4'd15);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic backlog_clk;
+
+    clock_gate u_backlog_gate (
+        .clk       (unit_clk),
+        .enable    (spill_start | spill_active | (sram_used != 5'd0) | (read_reserved != 3'd0)),
+        .test_mode (test_mode),
+        .gclk      (backlog_clk)
+    );
+
+    always_ff @(posedge backlog_clk or negedge rst_n) begin
         if (!rst_n) begin
             sram_used       <= '0;
             sram_ready      <= '0;
@@ -666,7 +759,8 @@ module write_master (
     assign sram_wdata   = slot_read(spill_slot, spill_word, spill_short, spill_count);
 
     sram_256x64 u_fifo_ram (
-        .clk       (clk),
+        .macro_clk (clk),
+        .clk       (unit_clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -683,7 +777,7 @@ module write_master (
     logic [1:0]  prefetch_read_ptr;
     logic [2:0]  prefetch_count;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge backlog_clk or negedge rst_n) begin
         if (!rst_n) begin
             prefetch_write_ptr <= '0;
             prefetch_read_ptr  <= '0;
@@ -704,7 +798,7 @@ module write_master (
         logic [63:0] data;
 
         clock_gate u_entry_gate (
-            .clk       (clk),
+            .clk       (unit_clk),
             .enable    (read_stage2 & (prefetch_write_ptr == 2'(q))),
             .test_mode (test_mode),
             .gclk      (entry_clk)
@@ -759,7 +853,7 @@ module write_master (
     assign commit_tag   = (ready_count == 2'd0) ? sram_tag[sram_commit_ptr] : slot_tag[ready_first];
     assign commit_index = (ready_count == 2'd0) ? sram_index[sram_commit_ptr] : slot_index[ready_first];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             cq_tail <= '0;
         end else if (commit) begin
@@ -776,7 +870,7 @@ module write_master (
         logic [6:0]  index;
 
         clock_gate u_entry_gate (
-            .clk       (clk),
+            .clk       (unit_clk),
             .enable    (commit & (cq_tail[0] == 1'(e))),
             .test_mode (test_mode),
             .gclk      (entry_clk)
@@ -819,7 +913,16 @@ module write_master (
     assign aw_next_addr  = cq_record[aw_entry] ? rec_addr[rec_head] : {aw_burst_addr, 4'b0000};
     assign aw_load       = (~m_axi_awvalid | m_axi_awready) & (cq_aw != cq_tail) & (outstanding != 4'(MAX_OUTSTANDING));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic aw_state_clk;
+
+    clock_gate u_aw_state_gate (
+        .clk       (unit_clk),
+        .enable    ((cq_aw != cq_tail) | m_axi_awvalid | b_done),
+        .test_mode (test_mode),
+        .gclk      (aw_state_clk)
+    );
+
+    always_ff @(posedge aw_state_clk or negedge rst_n) begin
         if (!rst_n) begin
             m_axi_awvalid <= 1'b0;
             cq_aw         <= '0;
@@ -845,7 +948,7 @@ module write_master (
     end
 
     clock_gate u_aw_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (aw_load),
         .test_mode (test_mode),
         .gclk      (aw_clk)
@@ -896,7 +999,16 @@ module write_master (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic w_state_clk;
+
+    clock_gate u_w_state_gate (
+        .clk       (unit_clk),
+        .enable    ((cq_aw_done != cq_head) | m_axi_wvalid | release_pending | rec_pop | burst_done),
+        .test_mode (test_mode),
+        .gclk      (w_state_clk)
+    );
+
+    always_ff @(posedge w_state_clk or negedge rst_n) begin
         if (!rst_n) begin
             m_axi_wvalid    <= 1'b0;
             w_beat          <= '0;
@@ -932,7 +1044,7 @@ module write_master (
     end
 
     clock_gate u_w_gate (
-        .clk       (clk),
+        .clk       (unit_clk),
         .enable    (w_load),
         .test_mode (test_mode),
         .gclk      (w_clk)
@@ -959,7 +1071,7 @@ module write_master (
     // B channel
     // ------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             m_axi_bready <= 1'b0;
             b_done       <= 1'b0;
@@ -970,5 +1082,27 @@ module write_master (
             err_axi      <= m_axi_bvalid & m_axi_bready & (m_axi_bresp != 2'b00);
         end
     end
+
+    // ------------------------------------------------------------
+    // Unit clock
+    // ------------------------------------------------------------
+
+    // Open for encoder events and words, held records and slots, the
+    // backlog, queued or outstanding AXI4 transfers and the one-cycle
+    // pulses. BREADY rises at the first edge after reset.
+    logic master_busy;
+
+    assign master_busy = pass_start | pass_end | (word_valid != 2'b00)
+                       | (rec_valid != '0) | rec_pop | base_load | fill_valid | (slot_used != '0)
+                       | spill_active | (sram_used != 5'd0) | (read_reserved != 3'd0)
+                       | (cq_tail != cq_head) | m_axi_awvalid | m_axi_wvalid | (outstanding != 4'd0)
+                       | release_pending | burst_done | b_done | err_overflow | err_axi | ~m_axi_bready;
+
+    clock_gate u_unit_gate (
+        .clk       (clk),
+        .enable    (master_busy),
+        .test_mode (test_mode),
+        .gclk      (unit_clk)
+    );
 
 endmodule

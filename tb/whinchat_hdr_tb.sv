@@ -674,6 +674,7 @@ module whinchat_hdr_tb;
   localparam int ROW_CUT     = 2;
   localparam int DROP_NEVER  = 0;
   localparam int DROP_MUST   = 1;
+  localparam int DROP_MAY    = 2;
 
   int          pass_head  = 0;
   int          pass_count = 0;
@@ -690,6 +691,8 @@ module whinchat_hdr_tb;
   row_t        pass_rows   [PASS_SLOTS][2];
 
   int          drop_pair        = -1;
+  int          may_drop_pair    = -1;
+  int          refuse_pair      = -1;
   int          records_checked  = 0;
   int          dropped_records  = 0;
   longint      pixels_matched   = 0;
@@ -700,6 +703,11 @@ module whinchat_hdr_tb;
                               input int even_mode, input int even_cut, input row_t even_row,
                               input int odd_mode, input int odd_cut, input row_t odd_row);
     int slot;
+    encoder_busy_until = cycle + beats;
+    if (pair == refuse_pair) begin
+      err_model = err_model | ERR_OVERFLOW;
+      return;
+    end
     if (pass_count == PASS_SLOTS) begin
       fail("expected pass queue overflow");
       return;
@@ -712,7 +720,7 @@ module whinchat_hdr_tb;
     pass_mode[slot][1]   = odd_mode;
     pass_cut[slot][0]    = even_cut;
     pass_cut[slot][1]    = odd_cut;
-    pass_drop[slot]      = (pair == drop_pair) ? DROP_MUST : DROP_NEVER;
+    pass_drop[slot]      = (pair == drop_pair) ? DROP_MUST : (pair == may_drop_pair) ? DROP_MAY : DROP_NEVER;
     pass_fb[slot]        = {active.fb_base, 7'b0};
     pass_rec[slot]       = {active.rec_base, 3'b0};
     pass_bursts[slot]    = '0;
@@ -720,7 +728,6 @@ module whinchat_hdr_tb;
     pass_rows[slot][0]   = even_row;
     pass_rows[slot][1]   = odd_row;
     pass_count++;
-    encoder_busy_until = cycle + beats;
   endtask
 
   // pairing of an accepted short line (cut is the beat of a protocol error, or -1)
@@ -858,6 +865,8 @@ module whinchat_hdr_tb;
       fail($sformatf("pair %0d record lacks the dropped bit", pass_pair[slot]));
     if (record[34])
       dropped_records++;
+    if (record[34] && pass_drop[slot] == DROP_MAY)
+      err_model = err_model | ERR_OVERFLOW;
     if (count > PAIR_WORDS) begin
       fail($sformatf("pair %0d record counts %0d words", pass_pair[slot], count));
       return;
@@ -1515,6 +1524,40 @@ module whinchat_hdr_tb;
     check_err();
   endtask
 
+  // With test_mode high the raw reset ports drive the flops, so both domains leave reset at their
+  // first clock edge. No access is made meanwhile, because test_mode also opens every clock gate.
+  task automatic test_mode_release();
+    bit lite_ready;
+    core_reset_now();
+    cfg_reset_now();
+    wait_cycles(4);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    cfg_rst_n  = 1'b1;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (!m_axi_bready)
+      fail("BREADY low one core cycle after core_rst_n rose in test mode");
+    @(posedge cfg_clk);
+    @(negedge core_clk);
+    lite_ready = s_axil_awready && s_axil_wready && s_axil_arready;
+    if (!lite_ready)
+      fail("AXI4-Lite readies low one cfg_clk cycle after both resets rose in test mode");
+
+    // back to functional mode through a full reset
+    core_reset_now();
+    cfg_reset_now();
+    wait_cycles(4);
+    test_mode = 1'b0;
+    wait_cycles(6);
+    #(period_ns / 4.0);
+    core_rst_n = 1'b1;
+    cfg_rst_n  = 1'b1;
+    wait_cycles(10);
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [31:0] old_value;
@@ -1618,6 +1661,8 @@ module whinchat_hdr_tb;
     cfg_release();
     reg_write(REG_IRQ_EN, 32'h0000_0015);
     reg_check(REG_IRQ_EN);
+
+    test_mode_release();
 
     // last frame after the resets
     configure(hdr_config(960));
@@ -1868,7 +1913,7 @@ module whinchat_hdr_tb;
 
   task automatic run_stress();
     configure(identity_config(960));
-    set_irq_enable(5'h1F);
+    set_irq_enable(5'h1F & ~ERR_OVERFLOW);
     plan_frame(8, 1, CONTENT_RANDOM12);
     set_content(2, CONTENT_BAND);
     set_content(3, CONTENT_BAND);
@@ -1878,6 +1923,12 @@ module whinchat_hdr_tb;
     set_content(7, CONTENT_DENSE);
     content_seed = 7;
     schedule[find_line(1'b1, 7)].stall = 40;
+
+    // A 100-cycle stall of W ahead of the escape tile fills every slot, so the encoder takes a
+    // slot whose spill is past its middle. The load is beyond what the output path must carry,
+    // so the pair may be dropped.
+    schedule[find_line(1'b1, 5)].stall = 100;
+    may_drop_pair = 2;
     run_schedule();
     wait_passes();
     check_err();
@@ -1889,6 +1940,7 @@ module whinchat_hdr_tb;
   endtask
 
   task automatic run_backpressure();
+    int start;
     configure(identity_config(960));
     set_irq_enable(5'h1F);
     plan_frame(4, 1, CONTENT_ESCAPE);
@@ -1908,6 +1960,41 @@ module whinchat_hdr_tb;
     check_err();
     if (records_checked != 2 || dropped_records != 1)
       fail($sformatf("%0d records, %0d dropped; expected 2 and 1", records_checked, dropped_records));
+
+    // Lines of the smallest width follow each other with gaps of 0 to 12 cycles, so the record of
+    // one pair leaves while the words of the next fill the buffer, at every phase between the two.
+    frame_gap();
+    drop_pair = -1;
+    configure(identity_config(16));
+    start = 0;
+    for (int row = 0; row < 24; row++) begin
+      add_line(start, 1'b0, row, CONTENT_ESCAPE);
+      start += 16 + row % 13;
+      add_line(start, 1'b1, row, row % 4 == 3 ? CONTENT_SMOOTH : CONTENT_ESCAPE);
+      start += 16 + (row + 7) % 13;
+    end
+    run_schedule();
+    wait_passes();
+    check_err();
+    if (records_checked != 14)
+      fail($sformatf("%0d records checked, expected 14", records_checked));
+
+    // W stalls from the first pass until after the fifth starts, so that pass finds four records
+    // held and is refused. The sixth starts once W has sent a record.
+    frame_gap();
+    for (int row = 0; row < 12; row++) begin
+      add_line(200 * row, 1'b0, row, CONTENT_ESCAPE);
+      add_line(200 * row + 100, 1'b1, row, CONTENT_ESCAPE);
+    end
+    schedule[find_line(1'b1, 1)].stall = 1740;
+    refuse_pair = 4;
+    run_schedule();
+    wait_passes();
+    check_err();
+    clear_err(ERR_OVERFLOW);
+    check_err();
+    if (records_checked != 19)
+      fail($sformatf("%0d records checked, expected 19", records_checked));
   endtask
 
   task automatic run_rows();
@@ -2054,8 +2141,8 @@ module whinchat_hdr_tb;
           value.thresh      = 12'd0;
           value.slope       = 8'd1;
           for (int k = 0; k < KNEE_COUNT; k++) begin
-            value.knee_x[k] = 18'(5000 + permutation[k] * 16000);
-            value.knee_y[k] = 12'(100 + permutation[k] * 250);
+            value.knee_x[k] = 18'(256 + (k * 7 % 16) * 16000);
+            value.knee_y[k] = 12'(228 + permutation[k] * 250);
             value.knee_g[k] = 16'(permutation[k] * 97);
           end
         end
