@@ -1,0 +1,100 @@
+# ------------------------------------------------------------------
+# checks.mk: the project's own checks and their bad-input runs
+# ------------------------------------------------------------------
+
+CHECKS       ?= build/checks
+CHECK_ROUTED ?= $(FINAL_ODB)
+SIGNOFF_OUT  ?= build/signoff/$(DESIGN)
+
+# Each fault target runs its check on a deliberately bad input and
+# passes only when the check fails there with the expected message.
+define expect_failure
+	if $(1) > $(2); then echo "$(3) passed a bad input"; exit 1; fi
+	grep -q "$(4)" $(2)
+	@echo "$(3) rejected its bad input"
+endef
+
+.PHONY: checks-rtl checks-placed checks-routed
+.PHONY: check-four-state check-four-state-fault check-isolation check-isolation-fault
+.PHONY: check-gating-share check-gating-share-fault check-scan-shift check-scan-shift-fault
+.PHONY: check-power check-power-fault check-current-density check-current-density-fault
+.PHONY: check-clock-tree check-clock-tree-fault
+
+# ------------------------------------------------------------------
+# Groups
+# ------------------------------------------------------------------
+
+checks-rtl: check-four-state check-four-state-fault check-isolation check-isolation-fault \
+	check-gating-share check-gating-share-fault check-power-fault
+
+checks-placed: check-scan-shift check-scan-shift-fault check-clock-tree-fault check-current-density-fault
+
+checks-routed: check-clock-tree check-power check-current-density
+
+# ------------------------------------------------------------------
+# RTL and synthesized netlist
+# ------------------------------------------------------------------
+
+check-four-state:
+	scripts/four_state.sh rtl $(CHECKS)/four_state
+
+check-four-state-fault:
+	rm -rf $(CHECKS)/four_state_fault
+	mkdir -p $(CHECKS)/four_state_fault/rtl
+	cp rtl/*.sv $(CHECKS)/four_state_fault/rtl/
+	sed -i -f tests/cases/four_state_no_reset.sed $(CHECKS)/four_state_fault/rtl/reg_file.sv
+	$(call expect_failure,scripts/four_state.sh $(CHECKS)/four_state_fault/rtl $(CHECKS)/four_state_fault,$(CHECKS)/four_state_fault.log,four_state,^FAIL four_state: .*s_axil_bvalid)
+
+check-isolation:
+	scripts/isolation.sh rtl $(CHECKS)/isolation
+
+check-isolation-fault:
+	rm -rf $(CHECKS)/isolation_fault
+	mkdir -p $(CHECKS)/isolation_fault/rtl
+	cp rtl/*.sv $(CHECKS)/isolation_fault/rtl/
+	sed -i -f tests/cases/isolation_free_operand.sed $(CHECKS)/isolation_fault/rtl/merge_lane.sv
+	$(call expect_failure,scripts/isolation.sh $(CHECKS)/isolation_fault/rtl $(CHECKS)/isolation_fault,$(CHECKS)/isolation_fault.log,isolation,^FAIL isolation: .*ramp)
+
+check-gating-share: $(SYNTH_ODB)
+	CHECK_NETLIST=$(BUILD)/synth/1_synth.v openroad -exit -no_init scripts/gating_share.tcl
+
+check-gating-share-fault:
+	mkdir -p $(CHECKS)
+	$(call expect_failure,CHECK_NETLIST=tests/cases/gating_few.v openroad -exit -no_init scripts/gating_share.tcl,$(CHECKS)/gating_share_fault.log,gating_share,^FAIL gating_share: 40.00 %)
+
+# ------------------------------------------------------------------
+# Placed database with scan chains
+# ------------------------------------------------------------------
+
+check-scan-shift: $(SCAN_ODB)
+	scripts/scan_shift.sh $(SCAN_ODB) $(CHECKS)/scan_shift
+
+check-scan-shift-fault: $(SCAN_ODB)
+	mkdir -p $(CHECKS)
+	FAULT_IN=$(SCAN_ODB) FAULT_OUT=$(CHECKS)/broken_chain.v openroad -exit -no_init tests/cases/broken_chain.tcl > $(CHECKS)/broken_chain.log
+	$(call expect_failure,scripts/scan_shift.sh $(CHECKS)/broken_chain.v $(CHECKS)/scan_shift_fault,$(CHECKS)/scan_shift_fault.log,scan_shift,^FAIL scan_shift: chain 3 is broken)
+
+check-clock-tree-fault: $(SCAN_ODB)
+	mkdir -p $(CHECKS)
+	$(call expect_failure,CHECK_ODB=$(SCAN_ODB) openroad -exit -no_init scripts/clock_tree.tcl,$(CHECKS)/clock_tree_fault.log,clock_tree,^FAIL clock_tree: core_clk has no clock tree)
+
+# ------------------------------------------------------------------
+# Routed database and the sign-off run
+# ------------------------------------------------------------------
+
+check-clock-tree: $(CHECK_ROUTED)
+	CHECK_ODB=$(CHECK_ROUTED) openroad -exit -no_init scripts/clock_tree.tcl
+
+check-power: $(CHECK_ROUTED)
+	scripts/power_ratio.sh $(CHECK_ROUTED) $(CHECKS)/power_ratio
+
+check-power-fault:
+	mkdir -p $(CHECKS)
+	$(call expect_failure,CHECK_POWER_REPORT=tests/cases/power_fabricated.txt openroad -exit -no_init scripts/power_ratio.tcl,$(CHECKS)/power_fault.log,power_ratio,^FAIL power_ratio idle 21.0 %)
+
+check-current-density: $(CHECK_ROUTED)
+	CHECK_IR=$(SIGNOFF_OUT)/ir CHECK_ODB=$(CHECK_ROUTED) openroad -exit -no_init scripts/current_density.tcl
+
+check-current-density-fault: $(SCAN_ODB)
+	mkdir -p $(CHECKS)
+	$(call expect_failure,CHECK_IR=tests/cases/current_over CHECK_ODB=$(SCAN_ODB) openroad -exit -no_init scripts/current_density.tcl,$(CHECKS)/current_density_fault.log,current_density,^FAIL current_density VDD: .* 1 over)
