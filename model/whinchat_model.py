@@ -471,7 +471,10 @@ class WhinchatModel:
 
         mask = staged_mask(address, self.knees)
         if mask is not None:
-            self.staging[address] = ((self.staging[address] & ~byte_mask) | data) & mask
+            value = (self.staging[address] & ~byte_mask) | data
+            if address == REG_LINE_BEATS:
+                value = min(max(value, 16), 960)
+            self.staging[address] = value & mask
         elif address == REG_CTRL and strobe & 1:
             self.enable = bool(data & CTRL_ENABLE)
             self.commit = self.commit or bool(data & CTRL_COMMIT)

@@ -501,6 +501,13 @@ module reg_file (
     assign next_merge      = merge_bytes(image_merge, w_data, w_strb);
     assign next_thresh     = merge_bytes(image_thresh, w_data, w_strb);
     assign next_line_beats = merge_bytes(image_line_beats, w_data, w_strb);
+
+    // line width written as beats, held to 16..960
+    logic [5:0] line_tiles_limited;
+
+    assign line_tiles_limited = (next_line_beats > 32'd960) ? 6'd60
+                              : (next_line_beats < 32'd16)  ? 6'd1
+                              : next_line_beats[9:4];
     assign next_fb_base    = merge_bytes(image_fb_base, w_data, w_strb);
     assign next_rec_base   = merge_bytes(image_rec_base, w_data, w_strb);
 
@@ -603,7 +610,7 @@ module reg_file (
         if (!core_rst_n) begin
             stage_line_tiles <= RESET_LINE_TILES;
         end else begin
-            stage_line_tiles <= next_line_beats[9:4];
+            stage_line_tiles <= line_tiles_limited;
         end
     end
 

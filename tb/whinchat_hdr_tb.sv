@@ -1805,6 +1805,7 @@ module whinchat_hdr_tb;
                                          REG_LINE_BEATS, REG_FB_BASE, REG_REC_BASE, 12'h100, 12'h104, 12'h178};
     logic [31:0]      patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
     logic [11:0]      unmapped [6] = '{12'h030, 12'h0FC, 12'h180, 12'h1FC, 12'h200, 12'hFFC};
+    logic [31:0]      line_beats [8] = '{32'd976, 32'd961, 32'd960, 32'd959, 32'd1024, 32'd16, 32'd15, 32'd0};
     datapath_config_t second;
 
     // reset values
@@ -1826,6 +1827,12 @@ module whinchat_hdr_tb;
     for (int offset = 12'h100; offset < 12'h180; offset += 4) begin
       reg_write(12'(offset), mix(offset, 3, 4));
       reg_check(12'(offset));
+    end
+
+    // LINE_BEATS limits
+    foreach (line_beats[i]) begin
+      reg_write(REG_LINE_BEATS, line_beats[i]);
+      reg_check(REG_LINE_BEATS);
     end
 
     // read-only, W1C and unmapped offsets ignore writes

@@ -152,7 +152,14 @@ package whinchat_hdr_tb_pkg;
       REG_BLACK23:    begin value.black[2] = merged[11:0]; value.black[3] = merged[27:16]; end
       REG_MERGE:      begin value.ratio_shift = merged[2:0]; value.slope = merged[15:8]; end
       REG_THRESH:     value.thresh = merged[11:0];
-      REG_LINE_BEATS: value.line_tiles = merged[9:4];
+      REG_LINE_BEATS: begin
+        if (merged > 32'd960)
+          value.line_tiles = 6'd60;
+        else if (merged < 32'd16)
+          value.line_tiles = 6'd1;
+        else
+          value.line_tiles = merged[9:4];
+      end
       REG_FB_BASE:    value.fb_base = merged[31:7];
       REG_REC_BASE:   value.rec_base = merged[31:3];
       default: begin

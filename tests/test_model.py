@@ -436,3 +436,10 @@ def test_vectors_match_generator(tmp_path):
         escapes += mapped >> parameters[tile] >= model.ESCAPE_Q
     assert escapes == 64
     assert len(model.encode_tile(rows, tile, parameters[tile])[0]) == 24
+
+
+def test_line_beats_write_is_limited():
+    block = model.WhinchatModel()
+    for written, stored in ((976, 960), (0xFFFFFFFF, 960), (960, 960), (480, 480), (15, 16), (0, 16)):
+        block.write_register(model.REG_LINE_BEATS, written)
+        assert block.staging[model.REG_LINE_BEATS] == stored
