@@ -6,6 +6,7 @@ DESIGN      ?= whinchat_hdr
 BUILD       ?= build/$(DESIGN)
 DESIGN_JSON ?= design.json
 NUM_CORES   ?= 4
+TEST_CORES  ?= 12
 
 export NUM_CORES
 
@@ -19,6 +20,12 @@ SYNTH_ODB     = $(BUILD)/synth/1_synth.odb
 FLOORPLAN_ODB = $(BUILD)/floorplan/2_floorplan.odb
 PDN_ODB       = $(BUILD)/pdn/2_pdn.odb
 PLACE_ODB     = $(BUILD)/place/3_place.odb
+SCAN_ODB      = $(BUILD)/scan/3_scan.odb
+CTS_ODB       = $(BUILD)/cts/4_cts.odb
+GRT_ODB       = $(BUILD)/grt/5_1_grt.odb
+ROUTE_ODB     = $(BUILD)/route/5_route.odb
+FINAL_ODB     = $(BUILD)/final/6_final.odb
+STAMPS        = $(BUILD)/stamps
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 FUNC_SDC  = constraints/func.sdc
@@ -26,9 +33,9 @@ FUNC_SDC  = constraints/func.sdc
 # save_image needs a display server, and the offscreen one serves
 OPENROAD = BUILD_DIR=$(abspath $(BUILD)) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all synth floorplan pdn place test signoff early clean check-floorplan check-floorplan-fault
+.PHONY: all synth floorplan pdn place scan cts grt route final test signoff early clean check-floorplan check-floorplan-fault
 
-all: place
+all: final
 
 # ------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -44,27 +51,63 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 synth: $(SYNTH_ODB)
 
-$(SYNTH_ODB): $(RTL_FILES) $(DESIGN_JSON) flow/config.mk
+$(SYNTH_ODB): $(STAMPS)/synth.sha
 	rm -rf $(BUILD)/synth
 	$(ORFS) synth
 	cp $(BUILD)/synth/1_2_yosys.v $(BUILD)/synth/1_synth.v
 
 # ------------------------------------------------------------------
-# Floorplan, power grid and placement
+# Floorplan to final layout
 # ------------------------------------------------------------------
 
 floorplan: $(FLOORPLAN_ODB)
 pdn:       $(PDN_ODB)
 place:     $(PLACE_ODB)
+scan:      $(SCAN_ODB)
+cts:       $(CTS_ODB)
+grt:       $(GRT_ODB)
+route:     $(ROUTE_ODB)
+final:     $(FINAL_ODB)
 
 STAGE_DEPENDENCIES = flow/setup.tcl $(FUNC_SDC)
 
-$(FLOORPLAN_ODB): $(SYNTH_ODB) flow/floorplan.tcl $(STAGE_DEPENDENCIES)
-$(PDN_ODB):       $(FLOORPLAN_ODB) flow/pdn.tcl $(STAGE_DEPENDENCIES)
-$(PLACE_ODB):     $(PDN_ODB) flow/place.tcl $(STAGE_DEPENDENCIES)
+$(FLOORPLAN_ODB): $(SYNTH_ODB) $(STAMPS)/floorplan.sha
+$(PDN_ODB):       $(FLOORPLAN_ODB) $(STAMPS)/pdn.sha
+$(PLACE_ODB):     $(PDN_ODB) $(STAMPS)/place.sha
+$(SCAN_ODB):      $(PLACE_ODB) $(STAMPS)/scan.sha
+$(CTS_ODB):       $(SCAN_ODB) $(STAMPS)/cts.sha
+$(GRT_ODB):       $(CTS_ODB) $(STAMPS)/grt.sha
+$(ROUTE_ODB):     $(GRT_ODB) $(STAMPS)/route.sha
+$(FINAL_ODB):     $(ROUTE_ODB) $(STAMPS)/final.sha
+
+# ------------------------------------------------------------------
+# Input stamps
+# ------------------------------------------------------------------
+
+# A stage restarts when the content of its inputs changes, not their
+# dates, because a fresh checkout gives every file a new date while the
+# build folder outside it is kept. Each stamp holds a hash of its inputs
+# and is rewritten only when the hash changes.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@cat $(1) | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth.sha: FORCE
+	$(call content_stamp,$(RTL_FILES) $(DESIGN_JSON) flow/config.mk)
+
+$(STAMPS)/final.sha: FORCE
+	$(call content_stamp,flow/final.tcl flow/layout_picture.py $(STAGE_DEPENDENCIES))
+
+$(STAMPS)/%.sha: FORCE
+	$(call content_stamp,flow/$*.tcl $(STAGE_DEPENDENCIES))
+
+.PHONY: FORCE
+FORCE:
 
 # A stage starts in an empty folder, so a failed one leaves no database.
-$(FLOORPLAN_ODB) $(PDN_ODB) $(PLACE_ODB):
+$(FLOORPLAN_ODB) $(PDN_ODB) $(PLACE_ODB) $(SCAN_ODB) $(CTS_ODB) $(GRT_ODB) $(ROUTE_ODB) $(FINAL_ODB):
 	rm -rf $(dir $@)
 	mkdir -p $(dir $@)
 	$(OPENROAD) flow/$(notdir $(patsubst %/,%,$(dir $@))).tcl 2>&1 | tee $(@:.odb=.log)
@@ -76,35 +119,43 @@ $(FLOORPLAN_ODB) $(PDN_ODB) $(PLACE_ODB):
 
 CHECK_FLOORPLAN = openroad -exit -no_init scripts/check_floorplan.tcl
 
-check-floorplan: $(PLACE_ODB)
-	CHECK_ODB=$(PLACE_ODB) $(CHECK_FLOORPLAN)
+check-floorplan: $(SCAN_ODB)
+	CHECK_ODB=$(SCAN_ODB) $(CHECK_FLOORPLAN)
 
 # The check must reject a copy with one line-store SRAM flipped.
-check-floorplan-fault: $(PLACE_ODB)
+check-floorplan-fault: $(SCAN_ODB)
 	mkdir -p $(BUILD)/fault
-	FAULT_IN=$(PLACE_ODB) FAULT_OUT=$(BUILD)/fault/flipped.odb openroad -exit -no_init tests/cases/flipped_macro.tcl > $(BUILD)/fault/flip.log
+	FAULT_IN=$(SCAN_ODB) FAULT_OUT=$(BUILD)/fault/flipped.odb openroad -exit -no_init tests/cases/flipped_macro.tcl > $(BUILD)/fault/flip.log
 	if CHECK_ODB=$(BUILD)/fault/flipped.odb $(CHECK_FLOORPLAN) > $(BUILD)/fault/check.log; then \
 		echo "check_floorplan passed a flipped SRAM"; exit 1; fi
 	grep -q "^FAIL macro .*line store 0 MX" $(BUILD)/fault/check.log
 	@echo "check_floorplan rejected the flipped SRAM"
 
-early: $(PLACE_ODB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) -j $(NUM_CORES) --out build/signoff/$(DESIGN).early
+early: $(SCAN_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(SCAN_ODB) -j $(NUM_CORES) --out build/signoff/$(DESIGN).early
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/$(DESIGN).test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(TEST_CORES) --out build/signoff/$(DESIGN).test
 	python3 -m pytest -q tests
-	$(MAKE) place
+	$(MAKE) scan
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
+	$(MAKE) checks-rtl
+	$(MAKE) checks-placed
 
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
-signoff: $(PLACE_ODB)
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/$(DESIGN)
+# The own checks run after the command whatever its verdict, and the
+# target then fails if the command did.
+signoff: $(FINAL_ODB)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/$(DESIGN); echo $$? > build/signoff/$(DESIGN).status
+	$(MAKE) -k checks-rtl checks-placed checks-routed
+	exit $$(cat build/signoff/$(DESIGN).status)
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(DESIGN) build/signoff/$(DESIGN).early build/signoff/$(DESIGN).test
+
+include scripts/checks.mk

@@ -93,6 +93,11 @@ if {[info exists ::flow_test_free] && $::flow_test_free} {
     set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
     set_input_delay {*}$cfg_outside  -max 7.5 [get_ports cfg_rst_n]
     set_input_delay {*}$cfg_outside  -min 0.0 [get_ports cfg_rst_n]
+    # Shift runs at 40 ns, where the bypass tree from the raw resets to
+    # every flop has room to spare, and a multicycle path here makes hold
+    # repair pad the removal check by the extra cycles. The flow leaves
+    # these paths to the shift mode of sign-off.
+    set_false_path -from [get_ports {core_rst_n cfg_rst_n}]
 } else {
     # core_rst_n is asynchronous and reaches only reset synchronizers, the
     # core's own and the AXI4-Lite slave's copy on cfg_clk. Its wire is

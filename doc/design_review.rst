@@ -116,12 +116,14 @@ otherwise.
        that passes from a cfg_clk flop to a core_clk flop loses a bit if
        core_clk arrives late.
      - serious
-     - The integration notes limit the skew between the clock ports, and the
-       constraints add it to the uncertainty between the two clocks. Lockup
-       latches at every domain change in a chain are planned with the scan
-       stitching.
-     - Timing in both modes. The lockup latches and the scan shift
-       simulation are open until the chains are stitched.
+     - The integration notes limit the skew between the clock ports to
+       0.1 ns, and the constraints add it to the uncertainty between the two
+       clocks. Chain 0 holds the cfg_clk flops first and passes to the
+       core_clk flops through a negative-level lockup latch, the only domain
+       change in any chain.
+     - Timing in both modes. The floorplan check traces the chains and counts
+       the lockup latch, and the scan shift simulation shifts a pattern
+       through every chain.
    * - S4
      - An even row whose odd partner never arrives had no defined time to be
        encoded, and two lost rows in a row left two pairs needing the encoder

@@ -59,9 +59,12 @@ CTRL.COMMIT during a frame.
 6 Power
 =======
 
-The block's supply pins are TopMetal1 stripes. TopMetal2 is left to the chip,
-which is expected to strap VDD and VSS across the TopMetal1 pins. The static
-IR-drop limit of the specification (3% of the supply on each rail) is the
-block's own share, measured with sources at the assumed crossings of the
-chip's TopMetal2 straps over the block's TopMetal1 pins. The drop in the
-chip's grid above those crossings comes on top of it.
+The block's supply pins are TopMetal1 stripes that run north to south across
+the whole block, VDD and VSS alternating 37.8 um apart. TopMetal2 is left to
+the chip, which is expected to strap VDD and VSS east to west across the
+TopMetal1 pins, each net at a pitch of 100 um or less. The static IR-drop
+limit of the specification (3% of the supply on each rail) is the block's own
+share. It is measured with sources at the crossings of such straps with the
+TopMetal1 pins of the same net, with VDD straps at y = 50 um and VSS straps at
+y = 100 um from the block's south edge, each repeated every 100 um. The drop
+in the chip's grid above those crossings comes on top of it.

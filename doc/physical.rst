@@ -18,12 +18,28 @@ the north edge over the merge lanes, runs east through the compander and the
 tile encoder, and leaves on the south edge next to the output FIFO. Control
 enters on the west edge, at the mouth of the line-store channel.
 
-Synthesis runs in OpenROAD-flow-scripts (``flow/config.mk``). Floorplan,
-power grid and placement are the project's own OpenROAD stages
-(``flow/floorplan.tcl``, ``flow/pdn.tcl`` and ``flow/place.tcl``), each of
-which reads the database of the stage before. All figures below are from the
-first synthesis of the full RTL with 16 knees, and are recomputed by the
-floorplan stage on every run.
+Synthesis runs in OpenROAD-flow-scripts (``flow/config.mk``). The stages
+after it are the project's own OpenROAD scripts, each of which reads the
+database of the stage before and writes its own. They are listed below in
+flow order, each with its make target of the same name.
+
+============  =====================  ===============================================
+Stage         Script                 Work
+============  =====================  ===============================================
+floorplan     ``flow/floorplan.tcl``  buffer removal, tie cells, scan flops, outline,
+                                     SRAMs, pins
+pdn           ``flow/pdn.tcl``        power grid
+place         ``flow/place.tcl``      global placement, repair, legal placement
+scan          ``flow/scan.tcl``       shared tie cells, scan chains, lockup latch
+cts           ``flow/cts.tcl``        clock trees, cfg_clk balance, early SRAM clocks,
+                                     setup and hold repair
+grt           ``flow/grt.tcl``        global route, repair, antenna diodes
+route         ``flow/route.tcl``      filler cells, detailed route
+final         ``flow/final.tcl``      database, DEF, netlist, GDS and picture
+============  =====================  ===============================================
+
+All figures below are from the full RTL with 8 knees and are recomputed by
+the stages on every run.
 
 2 Outline
 =========
@@ -48,24 +64,25 @@ the site grid. The following table gives the resulting figures.
 ===========================================  ==========================
 Quantity                                     Value
 ===========================================  ==========================
-Synthesized cells                            53,977
-Synthesized cells without buffers and ties   41,586
-Buffers from ABC (removed at floorplan)      12,389 (95,869 um2)
-Standard-cell area at synthesis              884,351 um2
-Flops (all scan-replaced)                    10,070
-Clock gates                                  315
-Tie cells after fan-out repair               9,217
-Cell area with scan flops and ties           1,001,669 um2
+Synthesized cells                            50,016
+Buffers from ABC (removed at floorplan)      11,691
+Standard-cell area at synthesis              822,400 um2
+Flops (all scan-replaced)                    9,326
+Clock gates                                  276
+Tie cells at floorplan, one for each load    9,193
+Cell area with scan flops and ties           931,733 um2
 SRAM area                                    843,693 um2
-Core target at 52%                           3,548,771 um2
+Core target at 52%                           3,414,279 um2
 Margins (mx, my)                             17.76 um, 18.90 um
-Die                                          3,870.72 x 967.68 um
-Core                                         3,835.20 x 929.88 um
-Core utilization at floorplan                51.74%
+Die                                          3,794.88 x 948.78 um
+Core                                         3,759.36 x 910.98 um
+Core utilization at floorplan                51.84%
 ===========================================  ==========================
 
-Every flop of the kit has a reset pin, so each flop without a reset in the RTL
-gets its own tie cell. The ties account for 67,000 um2 of the cell area.
+The outline counts one tie cell for each flop without a reset, as the
+floorplan stage inserts them. Sharing them after placement (section 9)
+removes 7,710 ties (56,000 um2, 1.6% of the core), which the repair and clock
+cells of the later stages take up again.
 
 2.2 Rows, tracks and layers
 ---------------------------
@@ -207,7 +224,11 @@ The block has two modes, each with its own constraints file. In func
 port other than the clocks and the test controls is timed at 10 ns against its
 own clock. The implementation flow reads the functional file with the
 variable ``flow_test_free`` set. scan_en and test_mode are then left free, so
-the scan paths and the reset bypass are timed and repaired as well.
+the scan paths and the reset bypass are timed and repaired as well. In that
+setting the raw resets carry the input delays of their interfaces and a
+multicycle path of four cycles, because in shift the bypass tree from the
+reset ports to every flop has a 40 ns period. These settings exist only in
+the flow, and sign-off never reads them.
 
 Every exception and its reason are listed below.
 
@@ -223,19 +244,108 @@ case analysis 1 on scan_en                 shift  scan flops shift and the SRAMs
 case analysis 1 on test_mode               shift  raw resets reach the flops, gates are open
 =========================================  =====  =============================================
 
-9 Scan
-======
+9 Tie cells and scan
+====================
 
-The flops are replaced by scan flops in the floorplan stage, ahead of the power
-grid, and are stitched after global placement into 8 chains on the ports
-scan_in[7:0] and scan_out[7:0], with scan_en as the shift enable. Each chain
-keeps to one clock domain, so no lockup latch is needed. The 111 cfg_clk flops
-form chain 0, and the 9,959 core_clk flops share chains 1 to 7 at up to 1,423
-flops each. The SRAMs are not in the chains. The tie cells that held scan_out
-low in the RTL are removed once the chains are stitched.
+Every flop of the kit has a reset pin, so each flop without a reset in the
+RTL needs a constant high on RESET_B. The floorplan stage first gives every
+load its own tie cell, because repair_tie_fanout in the installed OpenROAD
+does not share ties even with -max_fanout. After placement, the scan stage
+walks the tie loads in 30 um columns and lets each run of up to 8 loads
+within 60 um (half perimeter) share one tie, which keeps every tie within the
+kit's fanout limit of 8.
 
-10 Results after placement
-==========================
+The flops are replaced by scan flops in the floorplan stage, ahead of the
+power grid, and are stitched by the scan stage into 8 chains on the ports
+scan_in[7:0] and scan_out[7:0], with scan_en as the shift enable. The chains
+differ in length by one flop at most. Chain 0 shifts the cfg_clk flops first,
+in nearest-neighbour order from its scan_in pin, and then core_clk flops. The
+other chains hold core_clk flops alone. The core_clk flops are cut into eight
+bands of equal count from south to north, and each band is walked east along
+its lower half and back west along its upper half, so every chain starts and
+ends near the west edge.
+
+Chain 0 passes from cfg_clk to core_clk once, through the lockup latch
+``scan_lockup_latch`` (sg13g2_dllrq_1 with RESET_B tied high). The latch is
+open while the last cfg_clk flop's clock is low, so the first core_clk flop
+takes the value half a cycle after the cfg_clk edge, which covers the skew
+between the two trees in shift. The stages of every reset synchronizer stay
+together in stage order, so no first stage feeds anything but its own second
+stage and no chain ends on one. The SRAMs are not in the chains. The tie
+cells that held scan_out low in the RTL are removed once the chains are
+stitched.
+
+The scan stage writes the order of every chain to ``scan_chains.rpt`` in its
+build folder, from scan_in to scan_out, for the scan shift simulation.
+
+10 Clock trees
+==============
+
+Both clocks are built by the OpenROAD tree builder with the kit's buffers
+(sg13g2_buf_2 to sg13g2_buf_16, sg13g2_buf_16 at the root). The settings are
+given below.
+
+===================================  ===========  ==============================================
+Setting                              Value        Reason
+===================================  ===========  ==============================================
+Sinks per leaf cluster               8            the kit's fanout limit, on clock nets too
+Leaf cluster diameter                60 um
+Distance between trunk buffers       300 um       at 100 um the tree took 3.3 ns
+Level balancing                      on           gated and free branches alike
+Non-default rules                    none         timing repair stops with ODB-0445 on them
+===================================  ===========  ==============================================
+
+Each clock gate is a node of the tree, and the registers behind it form a
+branch of their own. The gates' clock pins are therefore reached earlier than
+the registers, which their enable paths allow for.
+
+cfg_clk has about a hundred sinks against ten thousand on core_clk, so its
+tree is much shorter. After the trees are built, sg13g2_buf_8 stages are put
+in series on the cfg_clk port net until the mean arrival of cfg_clk at its
+registers is within 0.06 ns of that of core_clk at the slow corner. Paths
+between the two clocks then see the two trees' skew and the 0.1 ns allowed at
+the ports, as section 7 describes.
+
+The tree builder places each SRAM at the end of a chain of delay buffers that
+makes its clock pin late against the registers. An SRAM's inputs have a
+negative setup time and a hold time of about 1 ns at the slow corner, and its
+read path is the longest in the block, so a late A_CLK costs twice. Each
+A_CLK is therefore moved up its chain to the first net that is at least
+0.3 ns ahead of the mean register arrival, and the unused end of the chain is
+removed in the next stage. Hold at the SRAM inputs is then repaired with delay
+cells.
+
+After the trees, the constraints are read again with the tree in place, so
+that the port budgets count from the mean register arrival. Setup and hold
+are then repaired at the slow and fast corners, with a margin of 0.1 ns for
+each.
+
+11 Routing and layout
+=====================
+
+Signals and clocks route on Metal2 to Metal5. Metal1 serves only for pin
+access, and TopMetal1 only for the grid. The global router keeps part of each
+layer in reserve, as the following table shows, because detailed routing on a
+crowded Metal2 is slow.
+
+=========  ==========
+Layer      Reserve
+=========  ==========
+Metal2     65%
+Metal3     50%
+Metal4     15%
+Metal5     15%
+=========  ==========
+
+After global routing, design and timing are repaired again on the routed
+parasitics, and antenna violations are repaired with sg13g2_antennanp diodes.
+The rows are filled with plain filler cells (sg13g2_fill_1 to sg13g2_fill_8)
+before detailed routing. The kit's decap cells are not used, because they
+break the Metal1 spacing rule M1.b next to some cells. The GDS is written by
+KLayout from the final DEF with the kit's cell and SRAM layouts merged in.
+
+12 Results
+==========
 
 The placed design holds 57,675 cells in 1,056,540 um2, which is 53.3% of the
 core with the SRAMs. Repair after global placement added 6,881 buffers. Timing

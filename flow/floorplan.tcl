@@ -17,8 +17,15 @@ set synth_cells [llength [$block getInsts]]
 # ABC buffers are removed here and placement repair buffers the nets again
 remove_buffers
 
-repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tielo/L_LO]
-repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tiehi/L_HI]
+set ties_before 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { incr ties_before }
+}
+
+# This build of the resizer still gives every load its own tie despite
+# -max_fanout, so the scan stage shares them out by location.
+repair_tie_fanout -separation 5.0 -max_fanout 8 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5.0 -max_fanout 8 [get_lib_pins */sg13g2_tiehi/L_HI]
 
 # Scan flops replace the plain ones here, because scan_replace fails
 # once the power grid exists and the outline must include their area.
@@ -74,6 +81,7 @@ set core_y1 [micron [$core yMax]]
 
 puts $report [format "%-28s %12d" "synthesized cells" $synth_cells]
 puts $report [format "%-28s %12d" "cells after buffer removal" $cells]
+puts $report [format "%-28s %12d" "tie cells at synthesis" $ties_before]
 puts $report [format "%-28s %12d" "tie cells" $ties]
 puts $report [format "%-28s %12d" "cells without ties" [expr {$cells - $ties}]]
 puts $report [format "%-28s %12.0f um2" "cell area with scan" $cell_area]

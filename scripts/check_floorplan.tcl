@@ -273,26 +273,104 @@ foreach supply {VDD VSS} {
 # Scan chains
 # ------------------------------------------------------------------
 
-set chains [[$block getDft] getScanChains]
-result chains [expr {[llength $chains] == $chain_count}] "[llength $chains] chains stitched ($chain_count)"
-
-for {set index 0} {$index < $chain_count} {incr index} {
-    set bterm [$block findBTerm "scan_out\[$index\]"]
-    set driver ""
-    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-        foreach iterm [[$bterm getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+# The clock port behind a clock pin, traced up through buffers,
+# inverters and clock gates.
+proc clock_source {net} {
+    global clock_of
+    if {[info exists clock_of($net)]} { return $clock_of($net) }
+    set source ""
+    foreach bterm [$net getBTerms] { set source [$bterm getName] }
+    if {$source eq ""} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            foreach input {A CLK} {
+                set pin [$inst findITerm $input]
+                if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+                    set source [clock_source [$pin getNet]]
+                    break
+                }
+            }
         }
     }
-    if {$driver eq ""} {
-        result chains 0 "scan_out\[$index\] has no driver"
+    set clock_of($net) $source
+    return $source
+}
+
+# The next flop or latch on a chain, through the buffers that repair put
+# on the scan nets.
+proc chain_next {net} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} { return [list flop $inst] }
+        if {[string match sg13g2_dll* $master] && $pin eq "D"} { return [list latch $inst] }
+        if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+            set next [chain_next [[$inst findITerm X] getNet]]
+            if {[llength $next]} { return $next }
+        }
+    }
+    return {}
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+
+set stitched 0
+set lengths {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        result chains 0 "scan_in\[$index\] is missing"
         continue
     }
-    set name [$driver getName]
-    set master [[$driver getMaster] getName]
-    # a chain that ends on a synchronizer's first stage gives it a second load
-    set first_stage [regexp {(async|sync)_stage\\?\[0\\?\]} $name]
-    result chains [expr {[string match sg13g2_sdf* $master] && !$first_stage}] "scan_out\[$index\] from $name ($master)"
+    set net [$bterm getNet]
+    set length 0
+    set domains {}
+    set crossings 0
+    set latches 0
+    set end ""
+    set last ""
+    while {$length <= $scan_flops} {
+        lassign [chain_next $net] kind item
+        if {$kind eq "port"} {
+            set end $item
+            break
+        }
+        if {$kind eq ""} break
+        set domain [clock_source [[$item findITerm [expr {$kind eq "latch" ? "GATE_N" : "CLK"}]] getNet]]
+        if {$kind eq "latch"} {
+            incr latches
+        } else {
+            incr length
+            if {[llength $domains] && [lindex $domains end] ne $domain} {
+                incr crossings
+                if {$latches != $crossings} { set crossings -1 }
+            }
+            if {![llength $domains] || [lindex $domains end] ne $domain} { lappend domains $domain }
+            set last $item
+        }
+        set net [[$item findITerm Q] getNet]
+    }
+    incr stitched $length
+    lappend lengths $length
+    set first_stage [expr {$last ne "" && [regexp {(async|sync)_stage\\?\[0\\?\]} [$last getName]]}]
+    set ok [expr {$end eq "scan_out\[$index\]" && $crossings >= 0 && $latches == $crossings && [llength $domains] <= 2 && !$first_stage}]
+    result chains $ok [format "chain %d: %d flops, clocks %s, %d lockup latches, ends at %s" \
+        $index $length [join $domains " then "] $latches [expr {$end eq "" ? "nothing" : $end}]]
+}
+
+result chains [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops on the chains"
+if {[llength $lengths]} {
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    result chains [expr {$spread <= 8}] "chain lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 }
 
 puts [format "%-4s %-18s %s" [expr {$failures ? "FAIL" : "PASS"}] summary "$failures checks failed"]
