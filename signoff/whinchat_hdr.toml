@@ -29,6 +29,20 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------
+# Scan ports in functional mode
+# ------------------------------------------------------------------
+
+# The locked limits give the test ports a driver and load only. In func the
+# chain ends are timed like the AXI4 ports, as the constraints write them.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 
