@@ -2,9 +2,9 @@
 .. 02_trial_placement.rst: first floorplan and placement
 .. ------------------------------------------------------------------
 
-=================================
+=====================================
 Run 02: first floorplan and placement
-=================================
+=====================================
 
 The 16-knee netlist of run 01 was taken through the project's floorplan,
 power grid and placement stages (``make place``, 4 threads). The floorplan
@@ -14,9 +14,9 @@ floorplan says.
 .. code-block:: text
 
    tie cells                            9217
-   cell area with scan                999999 um2
+   cell area with scan               1001669 um2
    die                           3870.72 x 967.68 um
-   core utilization                    51.70 %
+   core utilization                    51.74 %
    Design area 1902203 um^2 53% utilization.
 
 Setup slack on ideal clocks at the slow corner, with OCV and uncertainty, was

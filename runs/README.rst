@@ -11,13 +11,116 @@ Run records
 
 Every run that decided something is listed below, failed ones too. Slack is
 at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
-uncertainty. Before the clock tree the clocks are ideal. Area is the
-standard-cell area of the stage's database (SRAMs excluded). A dash means
-that the stage did not produce the figure.
+uncertainty, from the flow's own timing at that stage (ideal clocks before
+the tree, estimated parasitics before extraction). Area is the standard-cell
+area of the stage's database without the SRAMs. A dash means that the stage
+did not produce the figure. Runs 04 B to D were built from working trees
+between the commits named.
 
-RUN_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01
+     - 2fc0385
+     - synthesis, KNEES 16
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 884,351
+   * - 02
+     - 2fc0385
+     - placement
+     - +0.15
+     - 0
+     - -
+     - -
+     - -
+     - 1,001,669
+   * - 03
+     - ba7baf9
+     - scan, power check
+     - -0.14
+     - -
+     - -
+     - -
+     - -
+     - 931,733
+   * - 04 A
+     - da314ea+
+     - clock tree, died in report
+     - -
+     - -
+     - -0.74
+     - -
+     - -
+     - -
+   * - 04 B
+     - da314ea+
+     - clock tree
+     - -3.18
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 04 C
+     - ba7baf9+
+     - clock tree
+     - -56
+     - -
+     - met
+     - -
+     - -
+     - -
+   * - 04 D
+     - ba7baf9+
+     - clock tree
+     - -2.33
+     - -89
+     - +0.10
+     - -
+     - -
+     - -
+   * - 04 E
+     - b7f1a1a
+     - clock tree
+     - -2.61
+     - -102.5
+     - +0.10
+     - -
+     - -
+     - -
+   * - 05
+     - b7f1a1a
+     - global route
+     - -0.21
+     - -0.29
+     - +0.05
+     - 0
+     - -
+     - 1,127,743
 
 2 Records
 =========
 
-RUN_RECORDS
+Each run that decided something has a short record beside this file:
+
+- ``01_trial_synthesis.rst``: first full synthesis and the knee count;
+- ``02_trial_placement.rst``: first floorplan and placement;
+- ``03_clock_gating.rst``: idle power and unit-level clock gates;
+- ``04_clock_tree.rst``: clock tree runs A to E;
+- ``05_global_route.rst``: global route of run E.
+
+Not run yet on any database: detailed routing to the end, the GDS, and a
+whole ``signoff run``.

@@ -9,15 +9,63 @@ writes the tiles and a length record per row pair to a frame buffer over
 AXI4. It is hardened as one flat block, `whinchat_hdr`, in IHP SG13G2 at
 119.9 MHz, with six single-port SRAMs.
 
-LAYOUT_PICTURE
+![Placed layout of whinchat_hdr](runs/layout_place.png)
+
+The picture is the placed database of run 04 E (RTL of commit b7f1a1a): the
+four line-store SRAMs on the west half, the tile encoder's row SRAM north-east
+and the output FIFO SRAM south-east, with the logic in the channels between
+them. The block is not yet routed to the end or signed off.
 
 ## Targets and results
 
-STATUS_TABLE
+The table gives each target of the specification against the latest
+measured figure, with the run and commit that produced it. The run records
+are in `runs/`. Figures marked as estimates rest on placement or global-route
+parasitics, not on the signed-off layout.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | not run on a routed layout yet | - |
+| Throughput | merge_rate_pct 100 | 100 | bench workload, b7f1a1a |
+| Bench runs | all pass | 12 of 12 | bench, b7f1a1a |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% (second draw 86.7%, 95%) | mutants, b7f1a1a |
+| Line and branch coverage | 90% | 100%, 100% | coverage, b7f1a1a |
+| Cells | about 30,000 (size bar 1.5 x 60,000) | 50,016 synthesized, 38,317 without buffers and ties, KNEES 8 | run 01 and 04 E, b7f1a1a |
+| Outline | 4:1 rectangle | 3,794.88 x 948.78 um (3.9997:1) | run 04 E, b7f1a1a |
+| Core utilization | 52% at the start | 51.84% at floorplan, 58% after global route | run 04 E and 05, b7f1a1a |
+| Setup at the slow corner | >= 0 ns at 8.340 ns | -0.21 ns, TNS -0.29 ns (estimate, global route) | run 05, b7f1a1a |
+| Hold | >= 0 ns at slow and fast | +0.05 ns (estimate, global route) | run 05, b7f1a1a |
+| Global-route overflow | none | 0 | run 05, b7f1a1a |
+| Antennas | none | 0 after repair at global route | run 05, b7f1a1a |
+| Idle power | <= 15% of full load | 4.1% (estimate, placement, no tree) | run 03, ba7baf9 |
+| 960-pixel-line power | <= 62% of full load | 54.9% (estimate, placement, no tree) | run 03, ba7baf9 |
+| Flops behind clock gates | >= 90% | 99.84% | run 03, ba7baf9 |
+| Operand isolation | no operand toggles while a lane is empty | 0 changes | own check, 178423c |
+| Scan | 8 chains of about equal length | 8 chains of 1,165 to 1,166 flops, one lockup latch | own checks, 178423c |
+| Static IR drop | <= 3% per rail | not measured | - |
+| DRC and LVS | clean | not run | - |
 
 ## Status
 
-STATUS_TEXT
+The figures above come from commit b7f1a1a and earlier, as each row says.
+The block is **not signed off**.
+
+Closed: the specification, the interface and the review record; the
+reference model and its vectors; the full-size RTL with KNEES set from the
+first synthesis; the self-checking testbench with all twelve runs passing
+and the mutant and coverage bars met; constraints for the func and shift
+modes with `signoff run --early` passing; the flow through placement and
+scan stitching with its floorplan check; and the project's own checks for
+four-state outputs, clock gating, operand isolation, scan shift and, as
+estimates, the power ratios.
+
+Open: detailed routing, fill and the GDS; a whole `signoff run` in both
+modes at the slow and fast corners, with IR drop, DRC and LVS; closure of
+the -0.21 ns setup miss on the output FIFO's write data and on m_axi_wdata;
+the power ratios, current density and clock-tree skew on the routed
+database; the hand-off views; and the RTL freeze, which will fix the
+outline. The outline above moves with every change of the synthesized
+area until then.
 
 ## Tools
 
@@ -40,7 +88,7 @@ The project needs these installed tools:
 | `make test` | what CI runs (`.ci/run`): lock, design, bench and mutants, model tests, the flow through placement with its checks, and `signoff run --early` |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `final` | one flow stage each, from the previous stage's database |
 | `make signoff` | every stage to GDS, then the whole `signoff run` and the project's own checks |
-| `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make checks-rtl`, `checks-placed`, `checks-routed` | the project's own checks, each with its bad-input run |
 | `python3 model/make_vectors.py` | regenerates the bench vectors from the reference model |
 
 `build/` is a link to a folder outside the checkout and holds every result.
