@@ -347,29 +347,37 @@ KLayout from the final DEF with the kit's cell and SRAM layouts merged in.
 12 Results
 ==========
 
-The placed design holds 57,675 cells in 1,056,540 um2, which is 53.3% of the
-core with the SRAMs. Repair after global placement added 6,881 buffers. Timing
-at the slow corner, with ideal clocks, 5% OCV and the uncertainties above, is
-given below. These figures rest on the placement estimate of the wires and on
-ideal clocks, so they are estimates.
+The stages give the figures below on the full RTL with 8 knees. Slack is at
+the slow corner for setup and the fast corner for hold, with 5% OCV and the
+uncertainties of section 7. Up to global routing the wires are estimated, so
+those figures are estimates. Sign-off's own figures on the extracted layout
+are kept in the run records.
 
-================================================  ===========
-Path                                              Slack (ns)
-================================================  ===========
-Worst core_clk path, write master to W data       0.15
-SRAM read to capture flop                         1.01
-Pixel input to first flop                         4.42
-AXI4 inputs                                       1.86
-AXI4 outputs                                      3.22
-AXI4-Lite inputs                                  7.87
-AXI4-Lite outputs and irq                         8.49
-cfg_clk to core_clk                               3.37
-core_clk to cfg_clk                               2.50
-Reset recovery through the test bypass            0.65
-================================================  ===========
+===========================  ==========  ==========  ==========  ==========
+Figure                       Placement   Clock tree  Global      Detailed
+                                                     route       route
+===========================  ==========  ==========  ==========  ==========
+Setup WNS (ns)               0.09        -2.61       -0.21
+Setup TNS (ns)               0.00        -102.5      -0.29
+Hold WNS (ns)                            0.10        0.05
+Routing overflow                                     0           
+Router violations                                                0
+Antenna violations                                   0           0
+Cell area (um2)              968,457     1,121,493   1,127,743   1,127,852
+===========================  ==========  ==========  ==========  ==========
 
-The total negative slack is 0. The floorplan check
-(``scripts/check_floorplan.tcl``) holds the placed database to the outline,
-utilization (52% within 2 points, which covers the repair cells of placement),
-halos and blockages, SRAM places and orientations, pin edges, routing and
-supply layers, and the scan chains.
+Placement timing is with ideal clocks. The worst paths after the clock tree
+run from the write master's spill register into the data inputs of the
+output FIFO SRAM. Their select logic takes about 7 ns, and hold repair for
+the SRAM's hold time padded the shared end of the data mux, which global
+routing repair then took back down to 0.21 ns. core_clk reaches its
+registers 3.6 ns after the port at the slow corner and 1.9 ns at the fast
+corner, and the clock gates' pins up to 2.7 ns before the registers behind
+them.
+
+The floorplan check (``scripts/check_floorplan.tcl``, ``make
+check-floorplan``) holds the scan-stitched database to the outline,
+utilization (52% within 2 points), halos and blockages, SRAM places and
+orientations, pin edges, routing and supply layers, and the scan chains:
+eight chains from scan_in to scan_out, every scan flop on one, lengths within
+8 flops of each other, and a lockup latch wherever a chain changes clock.

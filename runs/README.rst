@@ -110,6 +110,15 @@ between the commits named.
      - 0
      - -
      - 1,127,743
+   * - 06
+     - b7f1a1a
+     - detailed route, GDS, sign-off timing
+     - -0.713
+     - -3.34
+     - -0.083 (fast)
+     - 0
+     - 0 (router)
+     - 1,127,853
 
 2 Records
 =========
@@ -120,7 +129,8 @@ Each run that decided something has a short record beside this file:
 - ``02_trial_placement.rst``: first floorplan and placement;
 - ``03_clock_gating.rst``: idle power and unit-level clock gates;
 - ``04_clock_tree.rst``: clock tree runs A to E;
-- ``05_global_route.rst``: global route of run E.
+- ``05_global_route.rst``: global route of run E;
+- ``06_detailed_route.rst``: detailed route, GDS and sign-off timing of run E.
 
-Not run yet on any database: detailed routing to the end, the GDS, and a
-whole ``signoff run``.
+Not run yet on any database: a whole ``signoff run`` (DRC, LVS, IR drop,
+power, gate-level simulation and equivalence on the routed layout).

@@ -107,7 +107,6 @@ sources.VDD = [
     ["TopMetal1", 3622.36, 50.00],
     ["TopMetal1", 3697.96, 50.00],
     ["TopMetal1", 3773.56, 50.00],
-    ["TopMetal1", 3849.16, 50.00],
     ["TopMetal1", 69.16, 150.00],
     ["TopMetal1", 144.76, 150.00],
     ["TopMetal1", 220.36, 150.00],
@@ -158,7 +157,6 @@ sources.VDD = [
     ["TopMetal1", 3622.36, 150.00],
     ["TopMetal1", 3697.96, 150.00],
     ["TopMetal1", 3773.56, 150.00],
-    ["TopMetal1", 3849.16, 150.00],
     ["TopMetal1", 69.16, 250.00],
     ["TopMetal1", 144.76, 250.00],
     ["TopMetal1", 220.36, 250.00],
@@ -209,7 +207,6 @@ sources.VDD = [
     ["TopMetal1", 3622.36, 250.00],
     ["TopMetal1", 3697.96, 250.00],
     ["TopMetal1", 3773.56, 250.00],
-    ["TopMetal1", 3849.16, 250.00],
     ["TopMetal1", 69.16, 350.00],
     ["TopMetal1", 144.76, 350.00],
     ["TopMetal1", 220.36, 350.00],
@@ -260,7 +257,6 @@ sources.VDD = [
     ["TopMetal1", 3622.36, 350.00],
     ["TopMetal1", 3697.96, 350.00],
     ["TopMetal1", 3773.56, 350.00],
-    ["TopMetal1", 3849.16, 350.00],
     ["TopMetal1", 69.16, 450.00],
     ["TopMetal1", 144.76, 450.00],
     ["TopMetal1", 220.36, 450.00],
@@ -311,7 +307,6 @@ sources.VDD = [
     ["TopMetal1", 3622.36, 450.00],
     ["TopMetal1", 3697.96, 450.00],
     ["TopMetal1", 3773.56, 450.00],
-    ["TopMetal1", 3849.16, 450.00],
     ["TopMetal1", 69.16, 550.00],
     ["TopMetal1", 144.76, 550.00],
     ["TopMetal1", 220.36, 550.00],
@@ -362,7 +357,6 @@ sources.VDD = [
     ["TopMetal1", 3622.36, 550.00],
     ["TopMetal1", 3697.96, 550.00],
     ["TopMetal1", 3773.56, 550.00],
-    ["TopMetal1", 3849.16, 550.00],
     ["TopMetal1", 69.16, 650.00],
     ["TopMetal1", 144.76, 650.00],
     ["TopMetal1", 220.36, 650.00],
@@ -413,7 +407,6 @@ sources.VDD = [
     ["TopMetal1", 3622.36, 650.00],
     ["TopMetal1", 3697.96, 650.00],
     ["TopMetal1", 3773.56, 650.00],
-    ["TopMetal1", 3849.16, 650.00],
     ["TopMetal1", 69.16, 750.00],
     ["TopMetal1", 144.76, 750.00],
     ["TopMetal1", 220.36, 750.00],
@@ -464,7 +457,6 @@ sources.VDD = [
     ["TopMetal1", 3622.36, 750.00],
     ["TopMetal1", 3697.96, 750.00],
     ["TopMetal1", 3773.56, 750.00],
-    ["TopMetal1", 3849.16, 750.00],
     ["TopMetal1", 69.16, 850.00],
     ["TopMetal1", 144.76, 850.00],
     ["TopMetal1", 220.36, 850.00],
@@ -515,58 +507,6 @@ sources.VDD = [
     ["TopMetal1", 3622.36, 850.00],
     ["TopMetal1", 3697.96, 850.00],
     ["TopMetal1", 3773.56, 850.00],
-    ["TopMetal1", 3849.16, 850.00],
-    ["TopMetal1", 69.16, 950.00],
-    ["TopMetal1", 144.76, 950.00],
-    ["TopMetal1", 220.36, 950.00],
-    ["TopMetal1", 295.96, 950.00],
-    ["TopMetal1", 371.56, 950.00],
-    ["TopMetal1", 447.16, 950.00],
-    ["TopMetal1", 522.76, 950.00],
-    ["TopMetal1", 598.36, 950.00],
-    ["TopMetal1", 673.96, 950.00],
-    ["TopMetal1", 749.56, 950.00],
-    ["TopMetal1", 825.16, 950.00],
-    ["TopMetal1", 900.76, 950.00],
-    ["TopMetal1", 976.36, 950.00],
-    ["TopMetal1", 1051.96, 950.00],
-    ["TopMetal1", 1127.56, 950.00],
-    ["TopMetal1", 1203.16, 950.00],
-    ["TopMetal1", 1278.76, 950.00],
-    ["TopMetal1", 1354.36, 950.00],
-    ["TopMetal1", 1429.96, 950.00],
-    ["TopMetal1", 1505.56, 950.00],
-    ["TopMetal1", 1581.16, 950.00],
-    ["TopMetal1", 1656.76, 950.00],
-    ["TopMetal1", 1732.36, 950.00],
-    ["TopMetal1", 1807.96, 950.00],
-    ["TopMetal1", 1883.56, 950.00],
-    ["TopMetal1", 1959.16, 950.00],
-    ["TopMetal1", 2034.76, 950.00],
-    ["TopMetal1", 2110.36, 950.00],
-    ["TopMetal1", 2185.96, 950.00],
-    ["TopMetal1", 2261.56, 950.00],
-    ["TopMetal1", 2337.16, 950.00],
-    ["TopMetal1", 2412.76, 950.00],
-    ["TopMetal1", 2488.36, 950.00],
-    ["TopMetal1", 2563.96, 950.00],
-    ["TopMetal1", 2639.56, 950.00],
-    ["TopMetal1", 2715.16, 950.00],
-    ["TopMetal1", 2790.76, 950.00],
-    ["TopMetal1", 2866.36, 950.00],
-    ["TopMetal1", 2941.96, 950.00],
-    ["TopMetal1", 3017.56, 950.00],
-    ["TopMetal1", 3093.16, 950.00],
-    ["TopMetal1", 3168.76, 950.00],
-    ["TopMetal1", 3244.36, 950.00],
-    ["TopMetal1", 3319.96, 950.00],
-    ["TopMetal1", 3395.56, 950.00],
-    ["TopMetal1", 3471.16, 950.00],
-    ["TopMetal1", 3546.76, 950.00],
-    ["TopMetal1", 3622.36, 950.00],
-    ["TopMetal1", 3697.96, 950.00],
-    ["TopMetal1", 3773.56, 950.00],
-    ["TopMetal1", 3849.16, 950.00],
 ]
 sources.VSS = [
     ["TopMetal1", 31.36, 100.00],
@@ -619,7 +559,6 @@ sources.VSS = [
     ["TopMetal1", 3584.56, 100.00],
     ["TopMetal1", 3660.16, 100.00],
     ["TopMetal1", 3735.76, 100.00],
-    ["TopMetal1", 3811.36, 100.00],
     ["TopMetal1", 31.36, 200.00],
     ["TopMetal1", 106.96, 200.00],
     ["TopMetal1", 182.56, 200.00],
@@ -670,7 +609,6 @@ sources.VSS = [
     ["TopMetal1", 3584.56, 200.00],
     ["TopMetal1", 3660.16, 200.00],
     ["TopMetal1", 3735.76, 200.00],
-    ["TopMetal1", 3811.36, 200.00],
     ["TopMetal1", 31.36, 300.00],
     ["TopMetal1", 106.96, 300.00],
     ["TopMetal1", 182.56, 300.00],
@@ -721,7 +659,6 @@ sources.VSS = [
     ["TopMetal1", 3584.56, 300.00],
     ["TopMetal1", 3660.16, 300.00],
     ["TopMetal1", 3735.76, 300.00],
-    ["TopMetal1", 3811.36, 300.00],
     ["TopMetal1", 31.36, 400.00],
     ["TopMetal1", 106.96, 400.00],
     ["TopMetal1", 182.56, 400.00],
@@ -772,7 +709,6 @@ sources.VSS = [
     ["TopMetal1", 3584.56, 400.00],
     ["TopMetal1", 3660.16, 400.00],
     ["TopMetal1", 3735.76, 400.00],
-    ["TopMetal1", 3811.36, 400.00],
     ["TopMetal1", 31.36, 500.00],
     ["TopMetal1", 106.96, 500.00],
     ["TopMetal1", 182.56, 500.00],
@@ -823,7 +759,6 @@ sources.VSS = [
     ["TopMetal1", 3584.56, 500.00],
     ["TopMetal1", 3660.16, 500.00],
     ["TopMetal1", 3735.76, 500.00],
-    ["TopMetal1", 3811.36, 500.00],
     ["TopMetal1", 31.36, 600.00],
     ["TopMetal1", 106.96, 600.00],
     ["TopMetal1", 182.56, 600.00],
@@ -874,7 +809,6 @@ sources.VSS = [
     ["TopMetal1", 3584.56, 600.00],
     ["TopMetal1", 3660.16, 600.00],
     ["TopMetal1", 3735.76, 600.00],
-    ["TopMetal1", 3811.36, 600.00],
     ["TopMetal1", 31.36, 700.00],
     ["TopMetal1", 106.96, 700.00],
     ["TopMetal1", 182.56, 700.00],
@@ -925,7 +859,6 @@ sources.VSS = [
     ["TopMetal1", 3584.56, 700.00],
     ["TopMetal1", 3660.16, 700.00],
     ["TopMetal1", 3735.76, 700.00],
-    ["TopMetal1", 3811.36, 700.00],
     ["TopMetal1", 31.36, 800.00],
     ["TopMetal1", 106.96, 800.00],
     ["TopMetal1", 182.56, 800.00],
@@ -976,7 +909,6 @@ sources.VSS = [
     ["TopMetal1", 3584.56, 800.00],
     ["TopMetal1", 3660.16, 800.00],
     ["TopMetal1", 3735.76, 800.00],
-    ["TopMetal1", 3811.36, 800.00],
     ["TopMetal1", 31.36, 900.00],
     ["TopMetal1", 106.96, 900.00],
     ["TopMetal1", 182.56, 900.00],
@@ -1027,7 +959,6 @@ sources.VSS = [
     ["TopMetal1", 3584.56, 900.00],
     ["TopMetal1", 3660.16, 900.00],
     ["TopMetal1", 3735.76, 900.00],
-    ["TopMetal1", 3811.36, 900.00],
 ]
 
 # ------------------------------------------------------------------

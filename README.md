@@ -9,12 +9,12 @@ writes the tiles and a length record per row pair to a frame buffer over
 AXI4. It is hardened as one flat block, `whinchat_hdr`, in IHP SG13G2 at
 119.9 MHz, with six single-port SRAMs.
 
-![Placed layout of whinchat_hdr](runs/layout_place.png)
+![Routed layout of whinchat_hdr](runs/layout_final.png)
 
-The picture is the placed database of run 04 E (RTL of commit b7f1a1a): the
-four line-store SRAMs on the west half, the tile encoder's row SRAM north-east
-and the output FIFO SRAM south-east, with the logic in the channels between
-them. The block is not yet routed to the end or signed off.
+The picture is the routed GDS of run 06 (RTL of commit b7f1a1a): the four
+line-store SRAMs on the west half, the tile encoder's row SRAM north-east and
+the output FIFO SRAM south-east, with the logic in the channels between them.
+The block is routed but not signed off.
 
 ## Targets and results
 
@@ -25,18 +25,21 @@ parasitics, not on the signed-off layout.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | not run on a routed layout yet | - |
+| Sign-off | SIGNOFF PASS | not signed off: timing and layout groups run, decks and power not yet | run 06, b7f1a1a |
 | Throughput | merge_rate_pct 100 | 100 | bench workload, b7f1a1a |
 | Bench runs | all pass | 12 of 12 | bench, b7f1a1a |
 | Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% (second draw 86.7%, 95%) | mutants, b7f1a1a |
 | Line and branch coverage | 90% | 100%, 100% | coverage, b7f1a1a |
 | Cells | about 30,000 (size bar 1.5 x 60,000) | 50,016 synthesized, 38,317 without buffers and ties, KNEES 8 | run 01 and 04 E, b7f1a1a |
 | Outline | 4:1 rectangle | 3,794.88 x 948.78 um (3.9997:1) | run 04 E, b7f1a1a |
-| Core utilization | 52% at the start | 51.84% at floorplan, 58% after global route | run 04 E and 05, b7f1a1a |
-| Setup at the slow corner | >= 0 ns at 8.340 ns | -0.21 ns, TNS -0.29 ns (estimate, global route) | run 05, b7f1a1a |
-| Hold | >= 0 ns at slow and fast | +0.05 ns (estimate, global route) | run 05, b7f1a1a |
+| Core utilization | 52% at the start | 51.84% at floorplan, 57.6% routed | run 04 E and 06, b7f1a1a |
+| Setup at the slow corner, func | >= 0 ns at 8.340 ns | -0.713 ns, TNS -3.34 ns, 26 endpoints (extracted) | run 06, b7f1a1a |
+| Hold, slow and fast | >= 0 ns | -0.083 ns at fast, 32 endpoints from scan_in (extracted) | run 06, b7f1a1a |
+| Removal in shift | >= 0 ns | -0.76 ns at slow, 6 endpoints (extracted) | run 06, b7f1a1a |
+| Port skew, clock slew, fanout | within the limits | port skew 0.79 ns (limit 0.5); 21 clock buffers over fanout 8 | run 06, b7f1a1a |
 | Global-route overflow | none | 0 | run 05, b7f1a1a |
-| Antennas | none | 0 after repair at global route | run 05, b7f1a1a |
+| Router violations | none | 0 | run 06, b7f1a1a |
+| Antennas | none | 0 | run 06, b7f1a1a |
 | Idle power | <= 15% of full load | 4.1% (estimate, placement, no tree) | run 03, ba7baf9 |
 | 960-pixel-line power | <= 62% of full load | 54.9% (estimate, placement, no tree) | run 03, ba7baf9 |
 | Flops behind clock gates | >= 90% | 99.84% | run 03, ba7baf9 |
@@ -48,7 +51,8 @@ parasitics, not on the signed-off layout.
 ## Status
 
 The figures above come from commit b7f1a1a and earlier, as each row says.
-The block is **not signed off**.
+The block is **not signed off**. The items still failing stand in
+`signoff/pending` with their figures.
 
 Closed: the specification, the interface and the review record; the
 reference model and its vectors; the full-size RTL with KNEES set from the
@@ -59,12 +63,17 @@ scan stitching with its floorplan check; and the project's own checks for
 four-state outputs, clock gating, operand isolation, scan shift and, as
 estimates, the power ratios.
 
-Open: detailed routing, fill and the GDS; a whole `signoff run` in both
-modes at the slow and fast corners, with IR drop, DRC and LVS; closure of
-the -0.21 ns setup miss on the output FIFO's write data and on m_axi_wdata;
-the power ratios, current density and clock-tree skew on the routed
-database; the hand-off views; and the RTL freeze, which will fix the
-outline. The outline above moves with every change of the synthesized
+Routed: detailed routing, fill, antenna repair and the GDS (run 06), with
+the sign-off command's placement, macro, grid, routing, antenna, parasitic,
+corner and constraint checks passing on it.
+
+Open: the setup misses on the write master's clock-gate enables, the hold
+misses from scan_in, the removal misses in shift, the port skew, the clock
+buffers over fanout 8, the FIFO SRAM output load and the missing port
+buffers (all run 06); the rest of a whole `signoff run` (DRC, LVS, IR drop,
+power, gate-level simulation, equivalence); the power ratios, current
+density and clock-tree checks on the routed database; the hand-off views;
+and the RTL freeze, which will fix the outline. The outline above moves with every change of the synthesized
 area until then.
 
 ## Tools
