@@ -5,7 +5,7 @@
 DESIGN      ?= whinchat_hdr
 BUILD       ?= build/$(DESIGN)
 DESIGN_JSON ?= design.json
-NUM_CORES   ?= 4
+NUM_CORES   ?= 8
 TEST_CORES  ?= 12
 
 export NUM_CORES

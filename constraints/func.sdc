@@ -94,10 +94,10 @@ if {[info exists ::flow_test_free] && $::flow_test_free} {
     set_input_delay {*}$cfg_outside  -max 7.5 [get_ports cfg_rst_n]
     set_input_delay {*}$cfg_outside  -min 0.0 [get_ports cfg_rst_n]
     # Shift runs at 40 ns, where the bypass tree from the raw resets to
-    # every flop has room to spare, and a multicycle path here makes hold
-    # repair pad the removal check by the extra cycles. The flow leaves
-    # these paths to the shift mode of sign-off.
-    set_false_path -from [get_ports {core_rst_n cfg_rst_n}]
+    # every flop has room to spare for recovery, so only removal is kept.
+    # A multicycle path here made hold repair pad removal by the extra
+    # cycles instead.
+    set_false_path -setup -from [get_ports {core_rst_n cfg_rst_n}]
 } else {
     # core_rst_n is asynchronous and reaches only reset synchronizers, the
     # core's own and the AXI4-Lite slave's copy on cfg_clk. Its wire is
@@ -128,4 +128,7 @@ if {[info exists ::flow_test_free] && $::flow_test_free} {
     # The test controls are static in each mode and sign-off holds them by
     # case analysis. A zero delay only keeps their trees within a cycle.
     set_input_delay {*}$core_outside 0.0 [get_ports {scan_en test_mode}]
+    # scan_en gates the chain ends onto scan_out and is constant in both
+    # modes, so that path never switches.
+    set_false_path -from [get_ports scan_en] -to [get_ports scan_out[*]]
 }

@@ -225,10 +225,11 @@ port other than the clocks and the test controls is timed at 10 ns against its
 own clock. The implementation flow reads the functional file with the
 variable ``flow_test_free`` set. scan_en and test_mode are then left free, so
 the scan paths and the reset bypass are timed and repaired as well. In that
-setting the raw resets carry the input delays of their interfaces and a
-multicycle path of four cycles, because in shift the bypass tree from the
-reset ports to every flop has a 40 ns period. These settings exist only in
-the flow, and sign-off never reads them.
+setting the raw resets carry the input delays of their interfaces, and only
+their removal is checked, because in shift the bypass tree from the reset
+ports to every flop has a 40 ns period for recovery. The path from scan_en
+through the scan_out gates is not timed, because scan_en is constant in both
+modes. These settings exist only in the flow, and sign-off never reads them.
 
 Every exception and its reason are listed below.
 
@@ -263,7 +264,9 @@ in nearest-neighbour order from its scan_in pin, and then core_clk flops. The
 other chains hold core_clk flops alone. The core_clk flops are cut into eight
 bands of equal count from south to north, and each band is walked east along
 its lower half and back west along its upper half, so every chain starts and
-ends near the west edge.
+ends near the west edge. scan_out is timed against the mean clock arrival in
+shift, so each chain ends on the last flop of its band that is clocked
+outside every clock gate, whose arrival lies near that mean.
 
 Chain 0 passes from cfg_clk to core_clk once, through the lockup latch
 ``scan_lockup_latch`` (sg13g2_dllrq_1 with RESET_B tied high). The latch is
@@ -271,9 +274,11 @@ open while the last cfg_clk flop's clock is low, so the first core_clk flop
 takes the value half a cycle after the cfg_clk edge, which covers the skew
 between the two trees in shift. The stages of every reset synchronizer stay
 together in stage order, so no first stage feeds anything but its own second
-stage and no chain ends on one. The SRAMs are not in the chains. The tie
-cells that held scan_out low in the RTL are removed once the chains are
-stitched.
+stage and no chain ends on one. The SRAMs are not in the chains. Each chain
+reaches its scan_out port through an AND gate with scan_en (``scan_out_gate_0``
+to ``scan_out_gate_7``), which replaces the tie cell that held the port low in
+the RTL. scan_out therefore stays low in functional mode, as the RTL and the
+testbench expect, and no chain end counts as a port register there.
 
 The scan stage writes the order of every chain to ``scan_chains.rpt`` in its
 build folder, from scan_in to scan_out, for the scan shift simulation.
@@ -299,6 +304,10 @@ Each clock gate is a node of the tree, and the registers behind it form a
 branch of their own. The gates' clock pins are therefore reached earlier than
 the registers, which their enable paths allow for.
 
+The builder leaves some branch roots behind clock gates with up to 16 sinks.
+Their loads are split by place into groups of 8, each behind a buffer of its
+own, so no clock net drives more than 8 pins.
+
 cfg_clk has about a hundred sinks against ten thousand on core_clk, so its
 tree is much shorter. After the trees are built, sg13g2_buf_8 stages are put
 in series on the cfg_clk port net until the mean arrival of cfg_clk at its
@@ -316,9 +325,9 @@ removed in the next stage. Hold at the SRAM inputs is then repaired with delay
 cells.
 
 After the trees, the constraints are read again with the tree in place, so
-that the port budgets count from the mean register arrival. Setup and hold
-are then repaired at the slow and fast corners, with a margin of 0.1 ns for
-each.
+that the port budgets count from the mean register arrival. Slew and
+capacitance are repaired with a margin of 20%, and setup and hold at the slow
+and fast corners with a margin of 0.1 ns each.
 
 11 Routing and layout
 =====================
@@ -338,7 +347,10 @@ Metal5     15%
 =========  ==========
 
 After global routing, design and timing are repaired again on the routed
-parasitics, and antenna violations are repaired with sg13g2_antennanp diodes.
+parasitics, with margins of 20% on slew and capacitance and 0.15 ns on hold,
+because the first routed layout moved them by about that much. Antenna
+violations are repaired with sg13g2_antennanp diodes.
+
 The rows are filled with plain filler cells (sg13g2_fill_1 to sg13g2_fill_8)
 before detailed routing. The kit's decap cells are not used, because they
 break the Metal1 spacing rule M1.b next to some cells. The GDS is written by
@@ -357,14 +369,17 @@ are kept in the run records.
 Figure                       Placement   Clock tree  Global      Detailed
                                                      route       route
 ===========================  ==========  ==========  ==========  ==========
-Setup WNS (ns)               0.09        -2.61       -0.21
-Setup TNS (ns)               0.00        -102.5      -0.29
-Hold WNS (ns)                            0.10        0.05
-Routing overflow                                     0           
+Setup WNS (ns)               0.09        -2.61       -0.21       -0.71
+Setup TNS (ns)               0.00        -102.5      -0.29       -3.34
+Hold WNS (ns)                            0.10        0.05        -0.08
+Routing overflow                                     0
 Router violations                                                0
 Antenna violations                                   0           0
 Cell area (um2)              968,457     1,121,493   1,127,743   1,127,852
 ===========================  ==========  ==========  ==========  ==========
+
+The detailed-route column gives sign-off's figures on the extracted layout of
+the same run, which also found no DRC marker and a clean LVS.
 
 Placement timing is with ideal clocks. The worst paths after the clock tree
 run from the write master's spill register into the data inputs of the

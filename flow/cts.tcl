@@ -31,6 +31,45 @@ clock_tree_synthesis \
     -apply_ndr                    none \
     -repair_clock_nets
 
+# The builder still leaves some branch roots behind clock gates with up
+# to 16 sinks. Their loads are split by place into groups of 8, each
+# behind a buffer of its own, until no clock net drives more than 8.
+set clock_fanout  8
+set split_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+            }
+        }
+        if {[llength $loads] <= $clock_fanout} continue
+        set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
+        for {set first 0} {$first < [llength $loads]} {incr first $clock_fanout} {
+            set group [lrange $loads $first [expr {$first + $clock_fanout - 1}]]
+            set pins {}
+            set x 0
+            set y 0
+            foreach load $group {
+                lappend pins [lindex $load 2]
+                incr x [lindex $load 0]
+                incr y [lindex $load 1]
+            }
+            incr split_buffers
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins \
+                -location [list [micron [expr {$x / [llength $group]}]] [micron [expr {$y / [llength $group]}]]] \
+                -buffer_name clock_split_$split_buffers -net_name clock_split
+        }
+        incr split
+    }
+    if {!$split} break
+}
+puts $report [format "%-36s %8d" "clock fanout split buffers" $split_buffers]
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -122,7 +161,7 @@ estimate_parasitics -placement
 # Timing repair, slow and fast corners
 # ------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.10 -allow_setup_violations -verbose
 detailed_placement

@@ -60,9 +60,12 @@ sta::redirect_file_end
 # Repair on global-route parasitics
 # ------------------------------------------------------------------
 
-repair_design
+# On the first routed layout, slew and capacitance ended up to 20% over
+# their limits, and hold 0.08 ns short of a 0.10 ns margin. A hold margin
+# of 0.20 ns found 7,800 endpoints and grew the area by over 4%.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.10 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 0.15 -allow_setup_violations -verbose
 
 global_route -start_incremental
 detailed_placement

@@ -193,6 +193,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set west [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $west]]
     set order {}
     foreach entry [concat $east $west] { lappend order [lindex $entry 2] }
+
+    # The last flop reaches scan_out, which is timed against the mean
+    # clock arrival in shift. Flops on the ungated clock sit near that
+    # mean, so the last such unit of the band is moved to its end.
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set last [lindex $order $index end]
+        set clock_net [[$last findITerm CLK] getNet]
+        set output_net [[$last findITerm Q] getNet]
+        if {[llength [$clock_net getBTerms]] && ($output_net eq "NULL" || ![llength [$output_net getBTerms]])} {
+            set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+            break
+        }
+    }
     lappend bands $order
 }
 
@@ -227,6 +240,7 @@ while {[llength $remaining]} {
 set scan_enable [port_net scan_en]
 set high_master [[ord::get_db] findMaster sg13g2_tiehi]
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set and_master   [[ord::get_db] findMaster sg13g2_and2_1]
 
 proc output_net {inst} {
     set iterm [$inst findITerm Q]
@@ -280,8 +294,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
 
-    # The last flop drives the port directly. Its output net takes over
-    # the port's net, whose RTL tie cell is removed.
+    # The chain reaches its port through an AND with scan_en, so scan_out
+    # stays low in functional mode as the RTL ties it, and the last flop
+    # is no port register there. The RTL tie cell is removed.
     set port [port_net "scan_out\[$chain\]"]
     foreach iterm [$port getITerms] {
         set inst [$iterm getInst]
@@ -290,18 +305,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
         odb::dbInst_destroy $inst
     }
-    if {[llength [$previous getBTerms]]} { error "chain $chain ends on a flop that drives a port" }
-    foreach iterm [$previous getITerms] {
-        $iterm disconnect
-        $iterm connect $port
-    }
-    odb::dbNet_destroy $previous
+    lassign [location [lindex $cells end]] x y
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm X] connect $port
+    lappend elements "[$gate getName] (AND with scan_en)"
     lappend elements "scan_out\[$chain\]"
 
     puts $chain_report "chain $chain length $count"
     foreach element $elements { puts $chain_report "  $element" }
 }
 close $chain_report
+
+# ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+
+# Every port meets one buffer next to its pin, so the integrator sees a
+# known drive and load. The clock ports are left to the tree.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # ------------------------------------------------------------------
 # Repair and legal placement

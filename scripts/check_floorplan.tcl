@@ -298,7 +298,7 @@ proc clock_source {net} {
 }
 
 # The next flop or latch on a chain, through the buffers that repair put
-# on the scan nets.
+# on the scan nets and the gate that holds scan_out low in functional mode.
 proc chain_next {net} {
     foreach bterm [$net getBTerms] {
         if {[string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
@@ -310,7 +310,8 @@ proc chain_next {net} {
         set pin [[$iterm getMTerm] getName]
         if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} { return [list flop $inst] }
         if {[string match sg13g2_dll* $master] && $pin eq "D"} { return [list latch $inst] }
-        if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+        if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master] ||
+            ([string match sg13g2_and2* $master] && $pin eq "A")} {
             set next [chain_next [[$inst findITerm X] getNet]]
             if {[llength $next]} { return $next }
         }
