@@ -24,6 +24,8 @@ SCAN_ODB      = $(BUILD)/scan/3_scan.odb
 CTS_ODB       = $(BUILD)/cts/4_cts.odb
 GRT_ODB       = $(BUILD)/grt/5_1_grt.odb
 ROUTE_ODB     = $(BUILD)/route/5_route.odb
+EXTRACT_SPEF  = $(BUILD)/extract/slow.spef
+ECO_ODB       = $(BUILD)/eco/5_eco.odb
 FINAL_ODB     = $(BUILD)/final/6_final.odb
 STAMPS        = $(BUILD)/stamps
 
@@ -33,7 +35,7 @@ FUNC_SDC  = constraints/func.sdc
 # save_image needs a display server, and the offscreen one serves
 OPENROAD = BUILD_DIR=$(abspath $(BUILD)) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all synth floorplan pdn place scan cts grt route final test signoff early clean check-floorplan check-floorplan-fault
+.PHONY: all synth floorplan pdn place scan cts grt route extract eco final views test signoff early clean check-floorplan check-floorplan-fault
 
 all: final
 
@@ -67,6 +69,8 @@ scan:      $(SCAN_ODB)
 cts:       $(CTS_ODB)
 grt:       $(GRT_ODB)
 route:     $(ROUTE_ODB)
+extract:   $(EXTRACT_SPEF)
+eco:       $(ECO_ODB)
 final:     $(FINAL_ODB)
 
 STAGE_DEPENDENCIES = flow/setup.tcl $(FUNC_SDC)
@@ -78,7 +82,8 @@ $(SCAN_ODB):      $(PLACE_ODB) $(STAMPS)/scan.sha
 $(CTS_ODB):       $(SCAN_ODB) $(STAMPS)/cts.sha
 $(GRT_ODB):       $(CTS_ODB) $(STAMPS)/grt.sha
 $(ROUTE_ODB):     $(GRT_ODB) $(STAMPS)/route.sha
-$(FINAL_ODB):     $(ROUTE_ODB) $(STAMPS)/final.sha
+$(ECO_ODB):       $(ROUTE_ODB) $(EXTRACT_SPEF) $(STAMPS)/eco.sha
+$(FINAL_ODB):     $(ECO_ODB) $(STAMPS)/final.sha
 
 # ------------------------------------------------------------------
 # Input stamps
@@ -100,6 +105,9 @@ $(STAMPS)/synth.sha: FORCE
 $(STAMPS)/final.sha: FORCE
 	$(call content_stamp,flow/final.tcl flow/layout_picture.py $(STAGE_DEPENDENCIES))
 
+$(STAMPS)/views.sha: FORCE
+	$(call content_stamp,flow/views.tcl flow/extract.tcl $(FUNC_SDC))
+
 $(STAMPS)/%.sha: FORCE
 	$(call content_stamp,flow/$*.tcl $(STAGE_DEPENDENCIES))
 
@@ -107,11 +115,40 @@ $(STAMPS)/%.sha: FORCE
 FORCE:
 
 # A stage starts in an empty folder, so a failed one leaves no database.
-$(FLOORPLAN_ODB) $(PDN_ODB) $(PLACE_ODB) $(SCAN_ODB) $(CTS_ODB) $(GRT_ODB) $(ROUTE_ODB) $(FINAL_ODB):
+$(FLOORPLAN_ODB) $(PDN_ODB) $(PLACE_ODB) $(SCAN_ODB) $(CTS_ODB) $(GRT_ODB) $(ROUTE_ODB) $(ECO_ODB) $(FINAL_ODB):
 	rm -rf $(dir $@)
 	mkdir -p $(dir $@)
 	$(OPENROAD) flow/$(notdir $(patsubst %/,%,$(dir $@))).tcl 2>&1 | tee $(@:.odb=.log)
 	test -f $@
+
+# Parasitics of the routed layout for the ECO stage
+$(EXTRACT_SPEF): $(ROUTE_ODB) $(STAMPS)/extract.sha
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	EXTRACT_ODB=$(ROUTE_ODB) EXTRACT_DIR=$(dir $@) $(OPENROAD) flow/extract.tcl > $(dir $@)extract.log 2>&1
+	test -f $@
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+VIEWS        = $(BUILD)/views
+VIEW_CORNERS = slow typ fast
+
+views: $(VIEWS)/views.done
+
+# Each timing view is written in a session of its own.
+$(VIEWS)/views.done: $(FINAL_ODB) $(STAMPS)/views.sha
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	EXTRACT_ODB=$(FINAL_ODB) EXTRACT_DIR=$(VIEWS) $(OPENROAD) flow/extract.tcl > $(VIEWS)/extract.log 2>&1
+	VIEW_CORNER=none $(OPENROAD) flow/views.tcl > $(VIEWS)/physical.log 2>&1
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
+		mv $(VIEWS)/$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef; \
+	done
+	cp $(BUILD)/final/6_final.gds $(VIEWS)/$(DESIGN).gds
+	touch $@
 
 # ------------------------------------------------------------------
 # Checks
@@ -135,7 +172,7 @@ early: $(SCAN_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(SCAN_ODB) -j $(NUM_CORES) --out build/signoff/$(DESIGN).early
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(TEST_CORES) --out build/signoff/$(DESIGN).test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(TEST_CORES) --out build/signoff/$(DESIGN).test
 	python3 -m pytest -q tests
 	$(MAKE) scan
 	$(MAKE) early

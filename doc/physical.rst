@@ -30,12 +30,19 @@ floorplan     ``flow/floorplan.tcl``  buffer removal, tie cells, scan flops, out
                                      SRAMs, pins
 pdn           ``flow/pdn.tcl``        power grid
 place         ``flow/place.tcl``      global placement, repair, legal placement
-scan          ``flow/scan.tcl``       shared tie cells, scan chains, lockup latch
+scan          ``flow/scan.tcl``       shared tie cells, scan chains, lockup latch,
+                                     port buffers
 cts           ``flow/cts.tcl``        clock trees, cfg_clk balance, early SRAM clocks,
                                      setup and hold repair
 grt           ``flow/grt.tcl``        global route, repair, antenna diodes
 route         ``flow/route.tcl``      filler cells, detailed route
+extract       ``flow/extract.tcl``    routed parasitics at the slow, typical and
+                                     fast corners
+eco           ``flow/eco.tcl``        repair on the extracted layout, incremental
+                                     route
 final         ``flow/final.tcl``      database, DEF, netlist, GDS and picture
+views         ``flow/views.tcl``      LEF abstract, Liberty per corner, netlist,
+                                     SPEF, SDC and GDS for integration
 ============  =====================  ===============================================
 
 All figures below are from the full RTL with 8 knees and are recomputed by
@@ -283,6 +290,10 @@ testbench expect, and no chain end counts as a port register there.
 The scan stage writes the order of every chain to ``scan_chains.rpt`` in its
 build folder, from scan_in to scan_out, for the scan shift simulation.
 
+Once the chains are stitched, every port except the two clocks gets an
+sg13g2_buf_4 next to its pin, so the chip sees one known input load and one
+known output drive on each port. The clock ports are buffered by the tree.
+
 10 Clock trees
 ==============
 
@@ -356,7 +367,47 @@ before detailed routing. The kit's decap cells are not used, because they
 break the Metal1 spacing rule M1.b next to some cells. The GDS is written by
 KLayout from the final DEF with the kit's cell and SRAM layouts merged in.
 
-12 Results
+11.1 Repair on the extracted layout
+-----------------------------------
+
+Global-route parasitics missed the slew of some long nets by up to 20%, so
+the last misses are repaired on the routed layout. The extract stage runs
+OpenRCX with the kit's pattern rules, which are nominal, and writes SPEF with
+the capacitance scaled by 1.12 for the slow corner and 0.88 for the fast
+corner, as sign-off reads them. The eco stage reads that SPEF, repairs slew,
+capacitance and fanout with 10% margin, setup with 0.03 ns and hold with
+0.05 ns, and legalizes with every unchanged cell locked, so only new and
+resized cells move. Nets whose pins changed or moved lose their wires and
+are routed again incrementally, and antenna repair follows as in the route
+stage. The stage writes its slack before and after the repair to
+``before.rpt`` and ``after.rpt``.
+
+12 Hand-off views
+=================
+
+``make views`` writes the views that chip integration needs into the views
+folder of the build. Each timing view is written in an OpenROAD session that
+holds only its own corner, because with several corners loaded the fast view
+took the slow corner's clock-to-output delays.
+
+=======================  ==================================================
+View                     Content
+=======================  ==================================================
+whinchat_hdr.gds         final layout with the kit's cells and SRAMs merged
+whinchat_hdr.lef         abstract with pins and obstructions
+whinchat_hdr.v           netlist without filler cells
+whinchat_hdr_slow.lib    timing model, slow corner (1.08 V, 125 C)
+whinchat_hdr_typ.lib     timing model, typical corner (1.20 V, 25 C)
+whinchat_hdr_fast.lib    timing model, fast corner (1.32 V, -40 C)
+whinchat_hdr_CORNER.spef extracted parasitics of each corner
+whinchat_hdr.sdc         functional constraints as read in the slow session
+=======================  ==================================================
+
+The timing models are written without the constraints' input driving cell,
+because the chip applies its own drivers and a driving cell in the block's
+model would be counted into every input arc.
+
+13 Results
 ==========
 
 The stages give the figures below on the full RTL with 8 knees. Slack is at

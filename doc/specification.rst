@@ -502,3 +502,22 @@ mainly because the output buffer's three burst slots and the encoder's
 pipeline hold about 4,000 and 1,800 flops. Eight knees, the smallest allowed
 count, is therefore the nearest and is the value used. The run records give
 the counts at each setting.
+
+14 RTL freeze
+=============
+
+The RTL of commit b7f1a1a is frozen, and the outline is fixed with it. The
+figures below come from the floorplan of the first run built from that
+commit (run 08 in the run records).
+
+==========================  ===========================
+Quantity                    Frozen value
+==========================  ===========================
+Die                         3,794.88 x 948.78 um
+Core                        3,759.36 x 910.98 um
+Core utilization            51.8% at floorplan
+KNEES                       8
+==========================  ===========================
+
+A later change to the RTL needs a reason from a report, a review finding or
+a failing test, and is recorded with it.

@@ -7,8 +7,9 @@ Run 04: clock tree, runs A to E
 ===============================
 
 The clock tree stage (``flow/cts.tcl``) took five runs. Runs A to D were
-built from working trees between commits da314ea and b7f1a1a, and run E from
-the RTL of commit b7f1a1a. The figures are at the slow corner after the
+built from working trees between commits da314ea and b7f1a1a, and so was run
+E, whose reg_file still lacked the LINE_BEATS clamp of b7f1a1a (found in run
+07). The figures are at the slow corner after the
 stage's own repair.
 
 .. list-table::

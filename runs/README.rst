@@ -14,8 +14,9 @@ at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
 uncertainty, from the flow's own timing at that stage (ideal clocks before
 the tree, estimated parasitics before extraction). Area is the standard-cell
 area of the stage's database without the SRAMs. A dash means that the stage
-did not produce the figure. Runs 04 B to D were built from working trees
-between the commits named.
+did not produce the figure. Runs 04 A to 06 were built from working trees
+between the commits named (a plus sign). Run 07 showed that run E's reg_file
+predates the LINE_BEATS clamp of b7f1a1a.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +94,7 @@ between the commits named.
      - -
      - -
    * - 04 E
-     - b7f1a1a
+     - ba7baf9+
      - clock tree
      - -2.61
      - -102.5
@@ -102,7 +103,7 @@ between the commits named.
      - -
      - -
    * - 05
-     - b7f1a1a
+     - ba7baf9+
      - global route
      - -0.21
      - -0.29
@@ -111,7 +112,7 @@ between the commits named.
      - -
      - 1,127,743
    * - 06
-     - b7f1a1a
+     - ba7baf9+
      - detailed route, GDS, sign-off timing
      - -0.713
      - -3.34
@@ -119,6 +120,15 @@ between the commits named.
      - 0
      - 0 (router)
      - 1,127,853
+   * - 07
+     - ba7baf9+
+     - whole sign-off on run 06
+     - -0.713
+     - -3.34
+     - -0.083 (fast)
+     - 0
+     - 0 (kit decks)
+     - 1,127,852
 
 2 Records
 =========
@@ -130,7 +140,5 @@ Each run that decided something has a short record beside this file:
 - ``03_clock_gating.rst``: idle power and unit-level clock gates;
 - ``04_clock_tree.rst``: clock tree runs A to E;
 - ``05_global_route.rst``: global route of run E;
-- ``06_detailed_route.rst``: detailed route, GDS and sign-off timing of run E.
-
-Not run yet on any database: a whole ``signoff run`` (DRC, LVS, IR drop,
-power, gate-level simulation and equivalence on the routed layout).
+- ``06_detailed_route.rst``: detailed route, GDS and sign-off timing of run E;
+- ``07_whole_signoff.rst``: first whole sign-off run, on the layout of run E.

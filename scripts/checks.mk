@@ -85,8 +85,8 @@ check-clock-tree-fault: $(SCAN_ODB)
 check-clock-tree: $(CHECK_ROUTED)
 	CHECK_ODB=$(CHECK_ROUTED) openroad -exit -no_init scripts/clock_tree.tcl
 
-check-power: $(CHECK_ROUTED)
-	scripts/power_ratio.sh $(CHECK_ROUTED) $(CHECKS)/power_ratio
+check-power: $(CHECK_ROUTED) $(VIEWS)/views.done
+	scripts/power_ratio.sh $(CHECK_ROUTED) $(CHECKS)/power_ratio $(VIEWS)/$(DESIGN)_typ.spef
 
 check-power-fault:
 	mkdir -p $(CHECKS)

@@ -3,10 +3,11 @@
 # power_ratio.sh: bench activity on the netlist, then power
 # ------------------------------------------------------------------
 
-# usage: scripts/power_ratio.sh [DATABASE.odb] [OUT_DIR]
+# usage: scripts/power_ratio.sh [DATABASE.odb] [OUT_DIR] [TYPICAL.spef]
 
 database=${1:-build/whinchat_hdr/place/3_place.odb}
 out_dir=${2:-build/checks/power_ratio}
+spef=${3:-}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 fail() {
@@ -78,7 +79,7 @@ done
 # Power
 # ------------------------------------------------------------------
 
-CHECK_ODB=$database CHECK_ACTIVITY=$out_dir openroad -exit -no_init scripts/power_ratio.tcl > "$out_dir/power.log" 2>&1
+CHECK_SPEF=$spef CHECK_ODB=$database CHECK_ACTIVITY=$out_dir openroad -exit -no_init scripts/power_ratio.tcl > "$out_dir/power.log" 2>&1
 status=$?
 grep -E "^(PASS|FAIL) power_ratio" "$out_dir/power.log" || fail "no verdict from the power analysis (see $out_dir/power.log)"
 [ -f "$out_dir/power.txt" ] && cat "$out_dir/power.txt"

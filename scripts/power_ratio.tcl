@@ -52,12 +52,24 @@ if {[info exists ::env(CHECK_POWER_REPORT)]} {
     }
     read_db $::env(CHECK_ODB)
     read_sdc constraints/func.sdc
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-    estimate_parasitics -placement
     set_propagated_clock [all_clocks]
+
+    # extracted parasitics where the layout is routed
+    if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+        if {![file readable $::env(CHECK_SPEF)]} {
+            fail "no parasitics at $::env(CHECK_SPEF)"
+        }
+        read_spef $::env(CHECK_SPEF)
+        set parasitics "extracted, $::env(CHECK_SPEF)"
+    } else {
+        source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+        estimate_parasitics -placement
+        set parasitics "placement estimate"
+    }
 
     set report_file $::env(CHECK_ACTIVITY)/power.txt
     set output [open $report_file w]
+    puts $output "# parasitics: $parasitics"
     puts $output [format "%-10s %12s %12s %12s %10s" run std_cell_mw macro_mw window_ns annotated]
 
     foreach run $runs {

@@ -11,10 +11,14 @@ related_clocks = [["core_clk", "cfg_clk"]]
 # detailed routing and the decks of a 3.7 mm2 block outlast the default time-outs
 patience = 3
 
+# the build folder of the flow; -D build=FOLDER judges another run
+[vars]
+build = "build/whinchat_hdr"
+
 [files]
-synth = "build/whinchat_hdr/synth/1_synth.v"
-odb   = "build/whinchat_hdr/final/6_final.odb"
-gds   = "build/whinchat_hdr/final/6_final.gds"
+synth = "$build/synth/1_synth.v"
+odb   = "$build/final/6_final.odb"
+gds   = "$build/final/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes

@@ -1,0 +1,131 @@
+# ------------------------------------------------------------------
+# eco.tcl: timing and electrical repair on the routed layout
+# ------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source flow/setup.tcl
+open_stage $build_dir/route/5_route.odb
+set_propagated_clock [all_clocks]
+
+set block   [ord::get_db_block]
+set reports $build_dir/eco
+
+read_spef -corner slow $build_dir/extract/slow.spef
+read_spef -corner fast $build_dir/extract/fast.spef
+
+proc slack_summary {file} {
+    sta::redirect_file_begin $file
+    report_worst_slack -max -digits 3
+    report_tns -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -min -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    sta::redirect_file_end
+}
+
+slack_summary $reports/before.rpt
+
+# ------------------------------------------------------------------
+# Cells and nets before the repair
+# ------------------------------------------------------------------
+
+# A net is rerouted when any of its pins belongs to a new, resized or
+# moved cell, or when its pins change.
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/$x/$y"
+    }
+    return [lsort $pins]
+}
+
+proc signal_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+remove_fillers
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set nets_before [dict create]
+foreach net [signal_nets $block] {
+    dict set nets_before [$net getName] [net_signature $net]
+}
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations -verbose
+
+# New nets are timed on placement estimates here, the rest on the
+# extraction, so sign-off gives the final figures.
+slack_summary $reports/after.rpt
+
+# Only new and resized cells move. The rest are locked around the
+# legalizer and released after it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} continue
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Reroute the changed nets
+# ------------------------------------------------------------------
+
+set rerouted 0
+foreach net [signal_nets $block] {
+    set name [$net getName]
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $rerouted nets rerouted"
+
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+filler_placement $fillers
+global_connect
+
+set route_args [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    detailed_placement
+    filler_placement $fillers
+    global_connect
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/antennas.rpt
+
+write_db $build_dir/eco/5_eco.odb
