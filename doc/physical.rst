@@ -374,12 +374,21 @@ Global-route parasitics missed the slew of some long nets by up to 20%, so
 the last misses are repaired on the routed layout. The extract stage runs
 OpenRCX with the kit's pattern rules, which are nominal, and writes SPEF with
 the capacitance scaled by 1.12 for the slow corner and 0.88 for the fast
-corner, as sign-off reads them. The eco stage reads that SPEF, repairs slew,
-capacitance and fanout with 10% margin, setup with 0.03 ns and hold with
-0.05 ns, and legalizes with every unchanged cell locked, so only new and
-resized cells move. Nets whose pins changed or moved lose their wires and
-are routed again incrementally, and antenna repair follows as in the route
-stage. The stage writes its slack before and after the repair to
+corner, as sign-off reads them. The eco stage reads that SPEF and repairs
+real slew, capacitance and fanout violations, with no margin. The resizer
+does not buffer a macro output, so an SRAM read data pin over its load limit
+gets an sg13g2_buf_4 beside it. Setup is repaired with 0.10 ns of margin and
+hold with 0.05 ns. A net that the resizer touches loses its extracted
+parasitics and is timed without wire load until the next extraction, which
+hid 1 ns on one new buffer in run E, so the setup margin is wider here than
+in earlier stages. Earlier hold repair put several delay cells in series on
+the shared tail of the output FIFO's write-data mux, where one would serve,
+so a delay cell on a failing setup path is removed when the hold slack
+through it exceeds its own slow-corner delay by 0.05 ns, and setup and hold
+are repaired once more. Every unchanged cell is locked for legalization, so
+only new and resized cells move. Nets whose pins changed or moved lose their
+wires and are routed again incrementally, and antenna repair follows as in
+the route stage. The stage writes its slack before and after the repair to
 ``before.rpt`` and ``after.rpt``.
 
 12 Hand-off views

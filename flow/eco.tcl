@@ -73,9 +73,88 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -verbose
+# A net that the resizer touches loses its extracted parasitics and is
+# timed without wire load until sign-off extracts it again. On run E this
+# hid 1 ns on a new fanout buffer, so design repair fixes only real
+# violations and setup repair keeps a wider margin here.
+repair_design
+
+# ------------------------------------------------------------------
+# SRAM outputs over their load limit
+# ------------------------------------------------------------------
+
+# The resizer does not buffer a macro's output, so a read data pin that
+# drives more than its Liberty limit gets a buffer beside the pin.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set violators [sta::redirect_string_end]
+
+set sram_buffers 0
+foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr sram_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $loads \
+        -location [list [micron $x] [micron $y]] -buffer_name sram_out_buffer_$sram_buffers -net_name sram_out
+}
+puts "eco: $sram_buffers SRAM output buffers"
+
+# ------------------------------------------------------------------
+# Setup and hold
+# ------------------------------------------------------------------
+
+repair_timing -setup -setup_margin 0.10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations -verbose
+
+# Earlier hold repair put delay cells on shared segments of setup-critical
+# paths, several of them in series where one would serve. A delay cell on
+# a failing setup path is removed when the hold slack through it exceeds
+# its own slow-corner delay by 0.05 ns, and setup is repaired again.
+set trimmed 0
+set kept {}
+for {set round 0} {$round < 400} {incr round} {
+    set found ""
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+        set previous_arrival ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            set pin_name [get_full_name $pin]
+            set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+            if {$inst ne "NULL" && [string match sg13g2_dlygate* [[$inst getMaster] getName]]
+                && [get_property $pin direction] eq "output" && $previous_arrival ne ""} {
+                set delay [expr {$arrival - $previous_arrival}]
+                if {[get_property $pin slack_min] > $delay + 0.05 && [$inst getName] ni $kept} {
+                    set found [$inst getName]
+                    break
+                }
+            }
+            set previous_arrival $arrival
+        }
+        if {$found ne ""} break
+    }
+    if {$found eq ""} break
+    remove_buffers $found
+    if {[$block findInst $found] ne "NULL"} {
+        lappend kept $found
+        continue
+    }
+    incr trimmed
+}
+puts "eco: $trimmed hold delay cells removed from setup paths"
+
+repair_timing -setup -setup_margin 0.10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.02 -verbose
 
 # New nets are timed on placement estimates here, the rest on the
 # extraction, so sign-off gives the final figures.
