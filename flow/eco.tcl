@@ -123,7 +123,10 @@ repair_timing -hold -hold_margin 0.05 -allow_setup_violations -verbose
 set trimmed 0
 set kept {}
 for {set round 0} {$round < 400} {incr round} {
-    set found ""
+
+    # Path objects go stale once a slack is queried, so the delay cells of
+    # every failing path are collected first.
+    set candidates {}
     foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
         set previous_arrival ""
         foreach point [get_property $path points] {
@@ -133,15 +136,20 @@ for {set round 0} {$round < 400} {incr round} {
             set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
             if {$inst ne "NULL" && [string match sg13g2_dlygate* [[$inst getMaster] getName]]
                 && [get_property $pin direction] eq "output" && $previous_arrival ne ""} {
-                set delay [expr {$arrival - $previous_arrival}]
-                if {[get_property $pin slack_min] > $delay + 0.05 && [$inst getName] ni $kept} {
-                    set found [$inst getName]
-                    break
-                }
+                lappend candidates [list [$inst getName] $pin_name [expr {$arrival - $previous_arrival}]]
             }
             set previous_arrival $arrival
         }
-        if {$found ne ""} break
+    }
+
+    set found ""
+    foreach candidate $candidates {
+        lassign $candidate name pin_name delay
+        if {$name in $kept} continue
+        if {[get_property [get_pins $pin_name] slack_min] > $delay + 0.05} {
+            set found $name
+            break
+        }
     }
     if {$found eq ""} break
     remove_buffers $found
