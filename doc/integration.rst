@@ -12,7 +12,9 @@ whinchat-hdr integration notes
 whinchat_hdr is one hardened block, instantiated once per camera. Its ports
 are those of the interface specification, section 1, and its hand-off views
 are the GDS, the LEF abstract, Liberty views at the slow, typical and fast
-corners, the netlist, SPEF and the SDC of each mode.
+corners, the netlist, SPEF at each corner and the functional SDC as read at
+the slow corner (``make views``, listed in the physical design document,
+section 12). The scan shift constraints are ``constraints/shift.sdc``.
 
 2 Clocks
 ========

@@ -40,6 +40,8 @@ extract       ``flow/extract.tcl``    routed parasitics at the slow, typical and
                                      fast corners
 eco           ``flow/eco.tcl``        repair on the extracted layout, incremental
                                      route
+extract2,     ``flow/extract.tcl``,   a second extraction and ECO round on the
+eco2          ``flow/eco.tcl``        result of the first
 final         ``flow/final.tcl``      database, DEF, netlist, GDS and picture
 views         ``flow/views.tcl``      LEF abstract, Liberty per corner, netlist,
                                      SPEF, SDC and GDS for integration
@@ -390,6 +392,13 @@ only new and resized cells move. Nets whose pins changed or moved lose their
 wires and are routed again incrementally, and antenna repair follows as in
 the route stage. The stage writes its slack before and after the repair to
 ``before.rpt`` and ``after.rpt``.
+
+The stage runs twice. The second round starts from a fresh extraction of
+the first round's layout, so the buffers and resized cells of the first
+round are timed on their real wires. In run 08 a buffer that design repair
+added in the first round (sg13g2_buf_1 driving 182 fF) cost about 0.7 ns on
+the output FIFO's write data, which sign-off found and the first round's own
+timing did not.
 
 12 Hand-off views
 =================

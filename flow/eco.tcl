@@ -2,16 +2,18 @@
 # eco.tcl: timing and electrical repair on the routed layout
 # ------------------------------------------------------------------
 
+# Two rounds run, each on the extraction of the layout before it, because
+# the first round's own changes are timed without wire load.
 set ::clock_tree_built 1
 source flow/setup.tcl
-open_stage $build_dir/route/5_route.odb
+open_stage $::env(ECO_LAYOUT)
 set_propagated_clock [all_clocks]
 
 set block   [ord::get_db_block]
-set reports $build_dir/eco
+set reports $::env(ECO_DIR)
 
-read_spef -corner slow $build_dir/extract/slow.spef
-read_spef -corner fast $build_dir/extract/fast.spef
+read_spef -corner slow $::env(ECO_PARASITICS)/slow.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/fast.spef
 
 proc slack_summary {file} {
     sta::redirect_file_begin $file
@@ -215,4 +217,4 @@ for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $reports/antennas.rpt
 
-write_db $build_dir/eco/5_eco.odb
+write_db $reports/5_eco.odb
