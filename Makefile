@@ -26,8 +26,6 @@ GRT_ODB       = $(BUILD)/grt/5_1_grt.odb
 ROUTE_ODB     = $(BUILD)/route/5_route.odb
 EXTRACT_SPEF  = $(BUILD)/extract/slow.spef
 ECO_ODB       = $(BUILD)/eco/5_eco.odb
-EXTRACT2_SPEF = $(BUILD)/extract2/slow.spef
-ECO2_ODB      = $(BUILD)/eco2/5_eco.odb
 FINAL_ODB     = $(BUILD)/final/6_final.odb
 STAMPS        = $(BUILD)/stamps
 
@@ -37,7 +35,7 @@ FUNC_SDC  = constraints/func.sdc
 # save_image needs a display server, and the offscreen one serves
 OPENROAD = BUILD_DIR=$(abspath $(BUILD)) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all synth floorplan pdn place scan cts grt route extract eco extract2 eco2 final views test signoff early clean check-floorplan check-floorplan-fault
+.PHONY: all synth floorplan pdn place scan cts grt route extract eco final views test signoff early clean check-floorplan check-floorplan-fault
 
 all: final
 
@@ -73,8 +71,6 @@ grt:       $(GRT_ODB)
 route:     $(ROUTE_ODB)
 extract:   $(EXTRACT_SPEF)
 eco:       $(ECO_ODB)
-extract2:  $(EXTRACT2_SPEF)
-eco2:      $(ECO2_ODB)
 final:     $(FINAL_ODB)
 
 STAGE_DEPENDENCIES = flow/setup.tcl $(FUNC_SDC)
@@ -86,7 +82,7 @@ $(SCAN_ODB):      $(PLACE_ODB) $(STAMPS)/scan.sha
 $(CTS_ODB):       $(SCAN_ODB) $(STAMPS)/cts.sha
 $(GRT_ODB):       $(CTS_ODB) $(STAMPS)/grt.sha
 $(ROUTE_ODB):     $(GRT_ODB) $(STAMPS)/route.sha
-$(FINAL_ODB):     $(ECO2_ODB) $(STAMPS)/final.sha
+$(FINAL_ODB):     $(ECO_ODB) $(STAMPS)/final.sha
 
 # ------------------------------------------------------------------
 # Input stamps
@@ -125,22 +121,16 @@ $(FLOORPLAN_ODB) $(PDN_ODB) $(PLACE_ODB) $(SCAN_ODB) $(CTS_ODB) $(GRT_ODB) $(ROU
 	test -f $@
 
 # ------------------------------------------------------------------
-# Two ECO rounds, each on the extraction of the layout before it
+# ECO on the extracted routed layout
 # ------------------------------------------------------------------
 
-$(EXTRACT_SPEF):  $(ROUTE_ODB) $(STAMPS)/extract.sha
-$(EXTRACT2_SPEF): $(ECO_ODB) $(STAMPS)/extract.sha
-
-$(EXTRACT_SPEF) $(EXTRACT2_SPEF):
+$(EXTRACT_SPEF): $(ROUTE_ODB) $(STAMPS)/extract.sha
 	rm -rf $(dir $@)
 	mkdir -p $(dir $@)
 	EXTRACT_ODB=$< EXTRACT_DIR=$(dir $@) $(OPENROAD) flow/extract.tcl > $(dir $@)extract.log 2>&1
 	test -f $@
 
-$(ECO_ODB):  $(ROUTE_ODB) $(EXTRACT_SPEF) $(STAMPS)/eco.sha
-$(ECO2_ODB): $(ECO_ODB) $(EXTRACT2_SPEF) $(STAMPS)/eco.sha
-
-$(ECO_ODB) $(ECO2_ODB):
+$(ECO_ODB): $(ROUTE_ODB) $(EXTRACT_SPEF) $(STAMPS)/eco.sha
 	rm -rf $(dir $@)
 	mkdir -p $(dir $@)
 	ECO_LAYOUT=$< ECO_PARASITICS=$(dir $(word 2,$^)) ECO_DIR=$(dir $@) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@:.odb=.log)

@@ -40,8 +40,6 @@ extract       ``flow/extract.tcl``    routed parasitics at the slow, typical and
                                      fast corners
 eco           ``flow/eco.tcl``        repair on the extracted layout, incremental
                                      route
-extract2,     ``flow/extract.tcl``,   a second extraction and ECO round on the
-eco2          ``flow/eco.tcl``        result of the first
 final         ``flow/final.tcl``      database, DEF, netlist, GDS and picture
 views         ``flow/views.tcl``      LEF abstract, Liberty per corner, netlist,
                                      SPEF, SDC and GDS for integration
@@ -393,12 +391,12 @@ wires and are routed again incrementally, and antenna repair follows as in
 the route stage. The stage writes its slack before and after the repair to
 ``before.rpt`` and ``after.rpt``.
 
-The stage runs twice. The second round starts from a fresh extraction of
-the first round's layout, so the buffers and resized cells of the first
-round are timed on their real wires. In run 08 a buffer that design repair
-added in the first round (sg13g2_buf_1 driving 182 fF) cost about 0.7 ns on
-the output FIFO's write data, which sign-off found and the first round's own
-timing did not.
+In run 08 a buffer that design repair added in the ECO (sg13g2_buf_1
+driving 182 fF) cost about 0.7 ns on the output FIFO's write data, which
+sign-off found and the stage's own timing did not. A second round on a fresh
+extraction of the first round's layout was tried in run 10. It left fewer
+failing endpoints but a worse worst slack (-0.71 against -0.52 ns), so the
+flow runs one round.
 
 12 Hand-off views
 =================
@@ -428,36 +426,37 @@ model would be counted into every input arc.
 13 Results
 ==========
 
-The stages give the figures below on the full RTL with 8 knees. Slack is at
-the slow corner for setup and the fast corner for hold, with 5% OCV and the
-uncertainties of section 7. Up to global routing the wires are estimated, so
-those figures are estimates. Sign-off's own figures on the extracted layout
-are kept in the run records.
+The stages give the figures below for run 08, the frozen RTL built from a
+clean synthesis. Slack is at the slow corner for setup and over both corners
+for hold, with 5% OCV and the uncertainties of section 7, on the flow's
+constraints. Up to global routing the wires are estimated. The sign-off
+column gives the sign-off command's figures on the extracted final layout,
+after the first ECO round.
 
-===========================  ==========  ==========  ==========  ==========
-Figure                       Placement   Clock tree  Global      Detailed
+===========================  ==========  ==========  ==========  ==========  ==========
+Figure                       Placement   Clock tree  Global      Detailed    Sign-off
                                                      route       route
-===========================  ==========  ==========  ==========  ==========
-Setup WNS (ns)               0.09        -2.61       -0.21       -0.71
-Setup TNS (ns)               0.00        -102.5      -0.29       -3.34
-Hold WNS (ns)                            0.10        0.05        -0.08
+===========================  ==========  ==========  ==========  ==========  ==========
+Setup WNS (ns)               +0.26       -2.02       -0.68       -1.14       -0.52
+Setup TNS (ns)               0.00        -63.85      -3.74       -18.91      -3.31
+Hold WNS (ns)                            +0.10       +0.12       -0.17       met
 Routing overflow                                     0
-Router violations                                                0
-Antenna violations                                   0           0
-Cell area (um2)              968,457     1,121,493   1,127,743   1,127,852
-===========================  ==========  ==========  ==========  ==========
+Router violations                                                0           0
+Antenna violations                                   0           0           0
+Cell area (um2)              966,334     1,124,978   1,168,281   1,169,678
+===========================  ==========  ==========  ==========  ==========  ==========
 
-The detailed-route column gives sign-off's figures on the extracted layout of
-the same run, which also found no DRC marker and a clean LVS.
-
-Placement timing is with ideal clocks. The worst paths after the clock tree
-run from the write master's spill register into the data inputs of the
-output FIFO SRAM. Their select logic takes about 7 ns, and hold repair for
-the SRAM's hold time padded the shared end of the data mux, which global
-routing repair then took back down to 0.21 ns. core_clk reaches its
-registers 3.6 ns after the port at the slow corner and 1.9 ns at the fast
-corner, and the clock gates' pins up to 2.7 ns before the registers behind
-them.
+Placement timing is with ideal clocks. After the tree, the worst paths run
+into the SRAMs. The output FIFO SRAM holds its data inputs for about 1 ns
+after A_CLK at the slow corner, and its clock is moved 0.3 ns ahead of the
+registers for the read path, so hold repair pads the short paths from the
+burst slot registers. It put delay cells on the shared tail of the write
+data mux, where the long path from the spill register passes too. On the
+final layout that path misses setup by 0.52 ns, with four delay cells and a
+weak buffer from the first ECO round on it. core_clk reaches its registers
+3.4 ns after the port at the slow corner on the extracted layout, with
+gated branches spread over 1.2 ns, and cfg_clk 0.4 ns later, because the
+balance in the tree stage was made on estimated clock wires.
 
 The floorplan check (``scripts/check_floorplan.tcl``, ``make
 check-floorplan``) holds the scan-stitched database to the outline,

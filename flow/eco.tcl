@@ -2,8 +2,8 @@
 # eco.tcl: timing and electrical repair on the routed layout
 # ------------------------------------------------------------------
 
-# Two rounds run, each on the extraction of the layout before it, because
-# the first round's own changes are timed without wire load.
+# The layout, its extracted parasitics and the output folder come from
+# make, so the stage can also run on the result of an earlier round.
 set ::clock_tree_built 1
 source flow/setup.tcl
 open_stage $::env(ECO_LAYOUT)

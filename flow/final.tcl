@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/setup.tcl
-open_stage $build_dir/eco2/5_eco.odb
+open_stage $build_dir/eco/5_eco.odb
 set_propagated_clock [all_clocks]
 
 set block   [ord::get_db_block]

@@ -129,6 +129,33 @@ predates the LINE_BEATS clamp of b7f1a1a.
      - 0
      - 0 (kit decks)
      - 1,127,852
+   * - 08
+     - b7f1a1a
+     - clean build to GDS, one ECO round (flow's timing after routing)
+     - -1.14
+     - -18.91
+     - -0.17
+     - 0
+     - 0 (router)
+     - 1,169,678
+   * - 09
+     - b7f1a1a
+     - whole sign-off on run 08
+     - -0.524
+     - -3.31
+     - met
+     - 0
+     - @DRC@
+     - 1,169,678
+   * - 10
+     - b7f1a1a
+     - second ECO round on run 08, sign-off timing
+     - -0.711
+     - -2.03
+     - met
+     - 0
+     - 0 (router)
+     - -
 
 2 Records
 =========
@@ -141,4 +168,7 @@ Each run that decided something has a short record beside this file:
 - ``04_clock_tree.rst``: clock tree runs A to E;
 - ``05_global_route.rst``: global route of run E;
 - ``06_detailed_route.rst``: detailed route, GDS and sign-off timing of run E;
-- ``07_whole_signoff.rst``: first whole sign-off run, on the layout of run E.
+- ``07_whole_signoff.rst``: first whole sign-off run, on the layout of run E;
+- ``08_clean_build.rst``: run G, the frozen RTL from a clean synthesis to the ECO;
+- ``09_whole_signoff_g.rst``: whole sign-off of run 08;
+- ``10_second_eco.rst``: a second ECO round, which made the worst slack worse.

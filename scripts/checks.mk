@@ -82,8 +82,8 @@ check-clock-tree-fault: $(SCAN_ODB)
 # Routed database and the sign-off run
 # ------------------------------------------------------------------
 
-check-clock-tree: $(CHECK_ROUTED)
-	CHECK_ODB=$(CHECK_ROUTED) openroad -exit -no_init scripts/clock_tree.tcl
+check-clock-tree: $(CHECK_ROUTED) $(VIEWS)/views.done
+	CHECK_SPEF=$(VIEWS)/$(DESIGN)_slow.spef CHECK_ODB=$(CHECK_ROUTED) openroad -exit -no_init scripts/clock_tree.tcl
 
 check-power: $(CHECK_ROUTED) $(VIEWS)/views.done
 	scripts/power_ratio.sh $(CHECK_ROUTED) $(CHECKS)/power_ratio $(VIEWS)/$(DESIGN)_typ.spef

@@ -2,7 +2,7 @@
 # clock_tree.tcl: clock skew and insertion delay after CTS
 # ------------------------------------------------------------------
 
-# usage: CHECK_ODB=build/whinchat_hdr/cts/4_cts.odb openroad -exit -no_init scripts/clock_tree.tcl
+# usage: CHECK_ODB=DATABASE [CHECK_SPEF=SLOW.spef] openroad -exit -no_init scripts/clock_tree.tcl
 
 set skew_max       0.30
 set insertion_gap  0.10
@@ -54,36 +54,58 @@ foreach clock {core_clk cfg_clk} {
 # ------------------------------------------------------------------
 
 read_sdc constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
-proc latency {clock} {
-    sta::redirect_string_begin
-    report_clock_latency -clock [get_clocks $clock] -digits 3
-    set report [sta::redirect_string_end]
-    if {![regexp -line {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*$} $report -> low high]} {
-        fail "no latency figures for $clock in report_clock_latency"
+# extracted parasitics where the layout is routed
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    if {![file readable $::env(CHECK_SPEF)]} {
+        fail "no parasitics at $::env(CHECK_SPEF)"
     }
-    return [list $low $high]
+    read_spef $::env(CHECK_SPEF)
+} else {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
 }
 
-lassign [latency core_clk] core_low core_high
-lassign [latency cfg_clk]  cfg_low  cfg_high
+# Registers only. Clock gates are nodes of the tree and the SRAM clocks
+# are moved early on purpose, so neither counts toward skew.
+proc register_arrivals {clock} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {![string match sg13g2_*df* $master] && ![string match sg13g2_dll* $master]} continue
+        set clocks [get_property $pin clocks]
+        if {[lsearch -exact [get_property $clocks full_name] $clock] < 0} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            fail "no clock arrival at [get_full_name $pin]"
+        }
+        lappend arrivals $arrival
+    }
+    if {![llength $arrivals]} {
+        fail "no register clock pins found for $clock"
+    }
+    return $arrivals
+}
 
-foreach {clock low high} [list core_clk $core_low $core_high cfg_clk $cfg_low $cfg_high] {
+foreach clock {core_clk cfg_clk} {
+    set arrivals [lsort -real [register_arrivals $clock]]
+    set low  [lindex $arrivals 0]
+    set high [lindex $arrivals end]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set insertion($clock) $mean
     set skew [expr {$high - $low}]
     result "$clock" [expr {$skew <= $skew_max}] \
-        [format "skew %.3f ns (latency %.3f to %.3f ns), limit %.2f ns" $skew $low $high $skew_max]
+        [format "skew %.3f ns over %d registers (%.3f to %.3f ns, mean %.3f ns), limit %.2f ns" \
+            $skew [llength $arrivals] $low $high $mean $skew_max]
 }
 
-# insertion delay as the middle of each clock's latency range
-set core_insertion [expr {($core_low + $core_high) / 2.0}]
-set cfg_insertion  [expr {($cfg_low + $cfg_high) / 2.0}]
-set gap [expr {$cfg_insertion - $core_insertion}]
+# insertion delay as the mean register arrival of each clock
+set gap [expr {$insertion(cfg_clk) - $insertion(core_clk)}]
 result insertion [expr {abs($gap) <= $insertion_gap}] \
     [format "cfg_clk %.3f ns against core_clk %.3f ns, difference %+.3f ns, limit %.2f ns" \
-        $cfg_insertion $core_insertion $gap $insertion_gap]
+        $insertion(cfg_clk) $insertion(core_clk) $gap $insertion_gap]
 
 if {$failures > 0} {
     exit 1
