@@ -58,6 +58,28 @@ proc input_pin {inst name} {
     return [$iterm getNet]
 }
 
+# The port that drives a net through buffers, or nothing
+proc enable_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|clkbuf|dlygate)} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
 set output [open $::env(CHECK_CHAINS) w]
 set chained 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -93,6 +115,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set net [input_pin $inst A]
         } elseif {[regexp {^sg13g2_(inv|clkinv)_} $master]} {
             incr inversions
+            set net [input_pin $inst A]
+        } elseif {[regexp {^sg13g2_and2_} $master] && [enable_source [input_pin $inst B]] eq "scan_en"} {
+            # scan_out gate, open while scan_en is high
             set net [input_pin $inst A]
         } elseif {[regexp {^sg13g2_dl} $master]} {
             # lockup latch, no shift stage of its own
