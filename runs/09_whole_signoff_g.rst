@@ -11,7 +11,33 @@ which carried the first ECO round only (``signoff run
 signoff/whinchat_hdr.toml -j 14 --record``). Its row is in
 ``runs/signoff.csv``. Every check ran.
 
-@RESULTS@
+The run took 123 minutes, 7,363 s of them in the DRC decks. Its verdict line
+was this.
+
+.. code-block:: text
+
+   SIGNOFF FAIL whinchat_hdr (not signed off): 27 passed; failed: clocks; open: slack;
+     not applicable: frozen, rebuilt, levels, faults, record
+
+DRC found no marker in the main, extra, front, back and wells decks (SRAMs
+as black boxes, density not checked), and LVS was clean. The figures that
+the specification bounds are given below.
+
+==========================  ======================  =====================
+Figure                      Run 09                  Limit
+==========================  ======================  =====================
+Setup slack, func, slow     -0.524 ns               0
+Hold slack, worst           +0.089 ns               0
+Port skew, core_clk, slow   0.534 ns                0.5 ns
+Clock slew at typical       121.8 ps                150 ps
+Static IR drop, VDD         0.09% (1.08 mV)         3%
+Power, workload, typical    18.10 mW (clock         none
+                            10.44 mW)
+DRC markers                 0                       0
+==========================  ======================  =====================
+
+The clocks row was not yet pending when the run started, so the check
+counts as failed rather than open.
 
 Against run 07 (the layout of run E), hold, removal, every electrical check,
 gate-level simulation on both netlists, RTL-to-netlist register comparison,
@@ -44,6 +70,7 @@ The project's own routed checks ran on the same layout, with the SPEF that
    FAIL clock_tree insertion  cfg_clk 3.854 ns against core_clk 3.443 ns, difference +0.410 ns, limit 0.10 ns
    PASS current_density VDD: worst 22.9 % of its limit, 0.229 mA/um on Metal1
    PASS current_density VSS: worst 18.7 % of its limit, 0.187 mA/um on Metal1
+   PASS scan_shift: 8 chains of 1165 to 1166 flops, 96 bits each emerged after exactly the chain length
 
 The idle ratio was 4.1% on the placed design of run 03, which had no clock
 tree. The routed design's tree is the cause. The builder made all 2,798

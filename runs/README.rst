@@ -145,7 +145,7 @@ predates the LINE_BEATS clamp of b7f1a1a.
      - -3.31
      - met
      - 0
-     - @DRC@
+     - 0 (kit decks)
      - 1,169,678
    * - 10
      - b7f1a1a

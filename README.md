@@ -11,70 +11,84 @@ AXI4. It is hardened as one flat block, `whinchat_hdr`, in IHP SG13G2 at
 
 ![Routed layout of whinchat_hdr](runs/layout_final.png)
 
-The picture is the routed GDS of run 06 (RTL of commit b7f1a1a): the four
-line-store SRAMs on the west half, the tile encoder's row SRAM north-east and
-the output FIFO SRAM south-east, with the logic in the channels between them.
-The block is routed but not signed off.
+The picture is the final GDS of run 08 (frozen RTL of commit b7f1a1a, flow of
+commit 003c7e7): the four line-store SRAMs on the west half, the tile encoder's row
+SRAM north-east and the output FIFO SRAM south-east, with the logic in the
+channels between them. The block is routed and checked in full, but **not
+signed off**.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run and commit that produced it. The run records
-are in `runs/`. Figures marked as estimates rest on placement or global-route
-parasitics, not on the signed-off layout.
+measured figure, with the run behind it. Run 08 was built from synthesis on
+with the frozen RTL of commit b7f1a1a and the flow of commit 003c7e7. Later
+commits change no stage's commands, only how make hands the ECO stage its
+files, and the project's checks. Run 09 is the whole `signoff run` on it,
+recorded in `runs/signoff.csv`. The own checks ran on the same layout.
+The run records are in `runs/`.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | not signed off: timing and layout groups run, decks and power not yet | run 06, b7f1a1a |
-| Throughput | merge_rate_pct 100 | 100 | bench workload, b7f1a1a |
-| Bench runs | all pass | 12 of 12 | bench, b7f1a1a |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% (second draw 86.7%, 95%) | mutants, b7f1a1a |
-| Line and branch coverage | 90% | 100%, 100% | coverage, b7f1a1a |
-| Cells | about 30,000 (size bar 1.5 x 60,000) | 50,016 synthesized, 38,317 without buffers and ties, KNEES 8 | run 01 and 04 E, b7f1a1a |
-| Outline | 4:1 rectangle | 3,794.88 x 948.78 um (3.9997:1) | run 04 E, b7f1a1a |
-| Core utilization | 52% at the start | 51.84% at floorplan, 57.6% routed | run 04 E and 06, b7f1a1a |
-| Setup at the slow corner, func | >= 0 ns at 8.340 ns | -0.713 ns, TNS -3.34 ns, 26 endpoints (extracted) | run 06, b7f1a1a |
-| Hold, slow and fast | >= 0 ns | -0.083 ns at fast, 32 endpoints from scan_in (extracted) | run 06, b7f1a1a |
-| Removal in shift | >= 0 ns | -0.76 ns at slow, 6 endpoints (extracted) | run 06, b7f1a1a |
-| Port skew, clock slew, fanout | within the limits | port skew 0.79 ns (limit 0.5); 21 clock buffers over fanout 8 | run 06, b7f1a1a |
-| Global-route overflow | none | 0 | run 05, b7f1a1a |
-| Router violations | none | 0 | run 06, b7f1a1a |
-| Antennas | none | 0 | run 06, b7f1a1a |
-| Idle power | <= 15% of full load | 4.1% (estimate, placement, no tree) | run 03, ba7baf9 |
-| 960-pixel-line power | <= 62% of full load | 54.9% (estimate, placement, no tree) | run 03, ba7baf9 |
-| Flops behind clock gates | >= 90% | 99.84% | run 03, ba7baf9 |
-| Operand isolation | no operand toggles while a lane is empty | 0 changes | own check, 178423c |
-| Scan | 8 chains of about equal length | 8 chains of 1,165 to 1,166 flops, one lockup latch | own checks, 178423c |
-| Static IR drop | <= 3% per rail | not measured | - |
-| DRC and LVS | clean | not run | - |
+| Sign-off | SIGNOFF PASS | not signed off: setup and port skew fail, every other check of the command passes | run 09 |
+| Setup at the slow corner, func | >= 0 ns at 8.340 ns | -0.524 ns, TNS -3.31 ns, 15 endpoints (output FIFO write data) | run 09 |
+| Hold, recovery, removal, both modes, slow and fast | >= 0 ns | met | run 09 |
+| Port skew | within 0.5 ns of the mean at port registers | 0.534 ns at one scan chain head (core_clk, slow) | run 09 |
+| Clock slew, slew, capacitance, fanout, port buffers | within the limits | pass | run 09 |
+| DRC (kit decks) | clean | 0 markers in the main, extra, front, back and wells decks (SRAMs as black boxes, density not checked) | run 09 |
+| LVS | clean | clean (SRAMs as black boxes) | run 09 |
+| Antennas, router check | none | none | run 09 |
+| Static IR drop | <= 3% per rail | 0.09% (1.08 mV) on VDD, 0.07% on VSS | run 09 |
+| Current density | within the technology LEF's DCCURRENTDENSITY | 22.9% of the limit at worst (own check) | run 08 layout |
+| Power at full load | for the record | 18.10 mW at typical, 10.44 mW of it in the clock tree (sign-off workload window) | run 09 |
+| Idle power | <= 15% of full load | 19.4% (3.40 of 17.50 mW, extracted, typical): **missed** | own check, run 08 layout |
+| 960-pixel-line power | <= 62% of full load | 61.3% (extracted, typical) | own check, run 08 layout |
+| Flops behind clock gates | >= 90% | 99.84% | own check, synthesized netlist |
+| Operand isolation | no operand toggles while a lane is empty | 0 changes | own check, RTL |
+| Clock skew and insertion (own limits) | 0.30 ns, cfg_clk within 0.10 ns of core_clk | 1.17 ns, +0.41 ns: **missed** | own check, run 08 layout |
+| Throughput | merge_rate_pct 100 | 100 | run 09 (bench workload) |
+| Bench runs, gate-level runs | all pass | 12 of 12 on RTL, every run passes on the synthesized and the final netlist | run 09 |
+| Equivalence, RTL against netlist | pass | pass | run 09 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | run 09 |
+| Line and branch coverage | 90% | 100%, 100% | run 09 |
+| Cells | about 30,000 (size bar 1.5 x 60,000) | 49,895 synthesized, 38,138 without buffers and ties, KNEES 8 | run 08 |
+| Outline | 4:1 rectangle, fixed at RTL freeze | 3,794.88 x 948.78 um die, 3,759.36 x 910.98 um core | run 08 |
+| Core utilization | 52% at the start | 51.79% at floorplan, 59% routed with SRAMs | run 08 |
+| Scan | 8 chains of about equal length, each shifting end to end | 8 chains of 1,165 to 1,166 flops, one lockup latch; 96 bits through each chain on the final netlist (own check) | run 08 |
 
 ## Status
 
-The figures above come from commit b7f1a1a and earlier, as each row says.
-The block is **not signed off**. The items still failing stand in
-`signoff/pending` with their figures.
+The RTL is frozen at commit b7f1a1a, and with it the outline: die
+3,794.88 x 948.78 um, core 3,759.36 x 910.98 um, 51.8% core utilization at
+floorplan (specification, section 14). The block is **not signed off**.
+Every item that the sign-off command or the project's own checks still fail
+stands in `signoff/pending` with its figure and cause.
 
-Closed: the specification, the interface and the review record; the
-reference model and its vectors; the full-size RTL with KNEES set from the
-first synthesis; the self-checking testbench with all twelve runs passing
-and the mutant and coverage bars met; constraints for the func and shift
-modes with `signoff run --early` passing; the flow through placement and
-scan stitching with its floorplan check; and the project's own checks for
-four-state outputs, clock gating, operand isolation, scan shift and, as
-estimates, the power ratios.
+Closed: the specification, interface, verification and review documents;
+the reference model and its vectors; the frozen full-size RTL; the
+self-checking testbench with all twelve runs passing on RTL and on both
+netlists, coverage at 100% and the mutant bars met (the verification
+document gives the simulations and reasons for the six survivors); constraints for the func and shift modes; the flow from synthesis
+through scan, clock trees, routing, an ECO round on the extracted layout and
+the GDS; the hand-off views (`make views`); and a whole `signoff run` on the
+routed layout, in which every check passes except setup and port skew.
 
-Routed: detailed routing, fill, antenna repair and the GDS (run 06), with
-the sign-off command's placement, macro, grid, routing, antenna, parasitic,
-corner and constraint checks passing on it.
+Open, each in `signoff/pending` with its figure and cause:
 
-Open: the setup misses on the write master's clock-gate enables, the hold
-misses from scan_in, the removal misses in shift, the port skew, the clock
-buffers over fanout 8, the FIFO SRAM output load and the missing port
-buffers (all run 06); the rest of a whole `signoff run` (DRC, LVS, IR drop,
-power, gate-level simulation, equivalence); the power ratios, current
-density and clock-tree checks on the routed database; the hand-off views;
-and the RTL freeze, which will fix the outline. The outline above moves with every change of the synthesized
-area until then.
+- setup -0.524 ns on the output FIFO's write data, from hold delay cells on
+  the shared write-data mux and a weak buffer that the ECO added;
+- port skew 0.534 ns (limit 0.5) at one scan chain head on a gated branch;
+- idle power at 19.4% of full load (limit 15%), almost all of it in the
+  clock tree, whose buffers are all sg13g2_buf_16;
+- the project's own clock skew and insertion limits (1.17 ns and +0.41 ns).
+
+The next work is a smaller clock buffer list and chain heads on ungated
+flops in the scan stage, then hold repair at the FIFO SRAM's data inputs on
+the short branches, and a rebuild. A second ECO round (run 10) made the
+worst slack worse and is not part of the flow.
+
+The block is one flat level with no hardened partition inside it, so
+sign-off times the whole design at once and no flat-timing script across a
+hierarchy is needed.
 
 ## Tools
 
@@ -84,7 +98,7 @@ The project needs these installed tools:
 |---|---|
 | `signoff` | the project's sign-off command; only its verdict SIGNOFF PASS counts as signed off |
 | OpenROAD-flow-scripts (`$FLOW_HOME`) | synthesis with Yosys |
-| OpenROAD | the project's own floorplan, grid, placement, clock tree, routing and final stages |
+| OpenROAD | the project's own floorplan, grid, placement, scan, clock tree, routing, extraction, ECO, final and view stages |
 | Verilator, Icarus Verilog | testbench and the project's own simulations |
 | KLayout | GDS streaming and layout pictures |
 | IHP SG13G2 PDK (`$PDK_ROOT`) | standard cells and SRAM macros |
@@ -94,25 +108,27 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): lock, design, bench and mutants, model tests, the flow through placement with its checks, and `signoff run --early` |
-| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `final` | one flow stage each, from the previous stage's database |
+| `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants, model tests, the flow through scan stitching with its checks, and `signoff run --early` |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `extract`, `eco`, `final` | one flow stage each, from the previous stage's database |
+| `make views` | hand-off views: GDS, LEF abstract, netlist, SDC, and Liberty and SPEF at the slow, typical and fast corners |
 | `make signoff` | every stage to GDS, then the whole `signoff run` and the project's own checks |
 | `make checks-rtl`, `checks-placed`, `checks-routed` | the project's own checks, each with its bad-input run |
 | `python3 model/make_vectors.py` | regenerates the bench vectors from the reference model |
 
-`build/` is a link to a folder outside the checkout and holds every result.
+`build/` holds every result. A stage is rebuilt when the content of its
+inputs changes, not their dates.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, microarchitecture, physical design, integration notes, design review record |
+| `doc/` | specification, interface, microarchitecture, physical design, verification, integration notes, design review record |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model and vector generator |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `scripts/` | the project's own checks of what `signoff` does not measure |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration, locked limits, the pending list and the record of whole runs |
 | `tests/` | model tests, `tests/cases/` inputs written by the project |
 | `runs/` | table of runs, run records, layout picture and report excerpts |
