@@ -272,8 +272,9 @@ other chains hold core_clk flops alone. The core_clk flops are cut into eight
 bands of equal count from south to north, and each band is walked east along
 its lower half and back west along its upper half, so every chain starts and
 ends near the west edge. scan_out is timed against the mean clock arrival in
-shift, so each chain ends on the last flop of its band that is clocked
-outside every clock gate, whose arrival lies near that mean.
+shift, so where a band holds a flop that is clocked outside every clock gate,
+the last such flop ends the chain, because its arrival lies near that mean.
+Only 15 flops are ungated, so most bands hold none.
 
 Chain 0 passes from cfg_clk to core_clk once, through the lockup latch
 ``scan_lockup_latch`` (sg13g2_dllrq_1 with RESET_B tied high). The latch is
@@ -297,9 +298,10 @@ known output drive on each port. The clock ports are buffered by the tree.
 10 Clock trees
 ==============
 
-Both clocks are built by the OpenROAD tree builder with the kit's buffers
-(sg13g2_buf_2 to sg13g2_buf_16, sg13g2_buf_16 at the root). The settings are
-given below.
+Both clocks are built by the OpenROAD tree builder with sg13g2_buf_8 for
+the root and trunk and sg13g2_buf_4 for the leaf clusters. Left to choose,
+the builder made every tree buffer an sg13g2_buf_16, and the tree then took
+88% of the idle power (run 09). The settings are given below.
 
 ===================================  ===========  ==============================================
 Setting                              Value        Reason

@@ -19,10 +19,15 @@ repair_clock_inverters
 # take 8 sinks at most. Trunk buffers stand 300 um apart, because at
 # 100 um the 2 mm runs from the north pin to the west end took 3.3 ns.
 # The tree stays without non-default rules, because timing repair on a
-# tree with them stops with ODB-0445.
+# tree with them stops with ODB-0445. Left to itself the builder made
+# every tree buffer an sg13g2_buf_16, and the tree took 88% of the idle
+# power, so trunks and roots take sg13g2_buf_8 and leaf clusters
+# sg13g2_buf_4.
 clock_tree_synthesis \
-    -buf_list                     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -root_buf                     sg13g2_buf_16 \
+    -buf_list                     {sg13g2_buf_4 sg13g2_buf_8} \
+    -root_buf                     sg13g2_buf_8 \
+    -tree_buf                     sg13g2_buf_8 \
+    -sink_clustering_buffer       sg13g2_buf_4 \
     -sink_clustering_enable \
     -sink_clustering_size         8 \
     -sink_clustering_max_diameter 60 \

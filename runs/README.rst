@@ -156,6 +156,15 @@ predates the LINE_BEATS clamp of b7f1a1a.
      - 0
      - 0 (router)
      - -
+   * - 11
+     - b7f1a1a
+     - tree buffers sg13g2_buf_8 and buf_4, trial to global route
+     - -0.42
+     - -2.01
+     - +0.11
+     - 0
+     - -
+     - 1,091,236
 
 2 Records
 =========
@@ -171,4 +180,5 @@ Each run that decided something has a short record beside this file:
 - ``07_whole_signoff.rst``: first whole sign-off run, on the layout of run E;
 - ``08_clean_build.rst``: run G, the frozen RTL from a clean synthesis to the ECO;
 - ``09_whole_signoff_g.rst``: whole sign-off of run 08;
-- ``10_second_eco.rst``: a second ECO round, which made the worst slack worse.
+- ``10_second_eco.rst``: a second ECO round, which made the worst slack worse;
+- ``11_tree_buffers.rst``: smaller clock tree buffers for idle power, to global route.

@@ -22,8 +22,8 @@ signed off**.
 The table gives each target of the specification against the latest
 measured figure, with the run behind it. Run 08 was built from synthesis on
 with the frozen RTL of commit b7f1a1a and the flow of commit 003c7e7. Later
-commits change no stage's commands, only how make hands the ECO stage its
-files, and the project's checks. Run 09 is the whole `signoff run` on it,
+commits change how make hands the ECO stage its files, the project's checks
+and the tree stage's buffers (run 11, to global route only). Run 09 is the whole `signoff run` on it,
 recorded in `runs/signoff.csv`. The own checks ran on the same layout.
 The run records are in `runs/`.
 
@@ -81,10 +81,18 @@ Open, each in `signoff/pending` with its figure and cause:
   clock tree, whose buffers are all sg13g2_buf_16;
 - the project's own clock skew and insertion limits (1.17 ns and +0.41 ns).
 
-The next work is a smaller clock buffer list and chain heads on ungated
-flops in the scan stage, then hold repair at the FIFO SRAM's data inputs on
-the short branches, and a rebuild. A second ECO round (run 10) made the
-worst slack worse and is not part of the flow.
+Since run 08 the tree stage names its buffers (sg13g2_buf_8 trunks,
+sg13g2_buf_4 leaves) instead of letting the builder choose sg13g2_buf_16.
+Run 11 tried that from run 08's placement to global route: full-load power
+fell from 18.2 to 14.3 mW and idle from 4.0 to 2.8 mW on placement
+parasitics, but idle stays at 19.6% of full load, and setup at global route
+improved from -0.68 to -0.42 ns. No layout of the current flow has been
+routed in detail or signed off, so the figures above stay those of runs 08
+and 09. The next work is fewer delay chains ahead of the clock gates (the
+rest of the idle power), a scan chain head chosen by clock arrival, hold
+repair at the FIFO SRAM's data inputs on the short branches, and a full
+rebuild and sign-off. A second ECO round (run 10) made the worst slack worse
+and is not part of the flow.
 
 The block is one flat level with no hardened partition inside it, so
 sign-off times the whole design at once and no flat-timing script across a
