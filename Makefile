@@ -104,6 +104,9 @@ $(STAMPS)/synth.sha: FORCE
 $(STAMPS)/final.sha: FORCE
 	$(call content_stamp,flow/final.tcl flow/layout_picture.py $(STAGE_DEPENDENCIES))
 
+$(STAMPS)/eco.sha: FORCE
+	$(call content_stamp,flow/eco.tcl flow/eco.sh flow/judge.tcl flow/extract.tcl $(STAGE_DEPENDENCIES))
+
 $(STAMPS)/views.sha: FORCE
 	$(call content_stamp,flow/views.tcl flow/extract.tcl $(FUNC_SDC))
 
@@ -130,10 +133,12 @@ $(EXTRACT_SPEF): $(ROUTE_ODB) $(STAMPS)/extract.sha
 	EXTRACT_ODB=$< EXTRACT_DIR=$(dir $@) $(OPENROAD) flow/extract.tcl > $(dir $@)extract.log 2>&1
 	test -f $@
 
+# Rounds are judged on their own extraction and stop when one gains
+# nothing (flow/eco.sh).
 $(ECO_ODB): $(ROUTE_ODB) $(EXTRACT_SPEF) $(STAMPS)/eco.sha
 	rm -rf $(dir $@)
 	mkdir -p $(dir $@)
-	ECO_LAYOUT=$< ECO_PARASITICS=$(dir $(word 2,$^)) ECO_DIR=$(dir $@) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@:.odb=.log)
+	BUILD_DIR=$(abspath $(BUILD)) ECO_ROUTE=$< ECO_EXTRACT=$(dir $(word 2,$^)) ECO_OUT=$(dir $@) flow/eco.sh 2>&1 | tee $(@:.odb=.log)
 	test -f $@
 
 # ------------------------------------------------------------------

@@ -1,6 +1,18 @@
 # ------------------------------------------------------------------
-# cts.tcl: clock trees, timing repair and placed reports
+# cts.tcl: designed clock distribution, timing repair, placed reports
 # ------------------------------------------------------------------
+
+# The distribution follows doc/physical.rst, section "Clock distribution":
+#
+#   port -> root -> centre -> 2 half-trunk nodes -> 4 taps      (H-tree)
+#   tap  -> unit clock gates, SRAM clock buffers, free-register clusters
+#   gate -> balance delay -> leaf tree built by the tree builder -> flops
+#
+# The ungated network is the H-tree, the taps' nets and the clock pins
+# of the unit gates, the SRAMs and the few free registers. Every balance
+# delay sits below a gate and toggles only while that gate is open.
+# cfg_clk enters beside core_clk and follows the same path to the
+# west tap, where its registers are.
 
 source flow/setup.tcl
 open_stage $build_dir/scan/3_scan.odb
@@ -9,147 +21,544 @@ set block   [ord::get_db_block]
 set reports $build_dir/cts
 set report  [open $reports/cts.rpt w]
 
-# ------------------------------------------------------------------
-# Clock trees
-# ------------------------------------------------------------------
+proc note {label value} {
+    puts $::report [format "%-48s %s" $label $value]
+    flush $::report
+}
 
 repair_clock_inverters
 
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
-# take 8 sinks at most. Trunk buffers stand 300 um apart, because at
-# 100 um the 2 mm runs from the north pin to the west end took 3.3 ns.
-# The tree stays without non-default rules, because timing repair on a
-# tree with them stops with ODB-0445. Left to itself the builder made
-# every tree buffer an sg13g2_buf_16, and the tree took 88% of the idle
-# power, so trunks and roots take sg13g2_buf_8 and leaf clusters
-# sg13g2_buf_4.
+# ------------------------------------------------------------------
+# Helpers
+# ------------------------------------------------------------------
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [micron $x] [micron $y]]
+}
+
+proc is_gate {inst} {
+    return [string match *lgcp* [[$inst getMaster] getName]]
+}
+
+# Puts one buffer between a net and some of its loads; returns the new
+# net that drives those loads.
+proc buffer_loads {net iterms cell x y name} {
+    set pins {}
+    foreach iterm $iterms { lappend pins [sta_pin $iterm] }
+    insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set driven [[lindex $iterms 0] getNet]
+    $driven setSigType CLOCK
+    $net setSigType CLOCK
+    return $driven
+}
+
+# Groups loads by location into clusters of at most eight, each behind a
+# buffer at its centroid; returns the buffers' input pins.
+proc cluster_loads {net iterms cell prefix} {
+    set sorted {}
+    foreach iterm $iterms {
+        lassign [iterm_xy $iterm] x y
+        lappend sorted [list $x $y $iterm]
+    }
+    set sorted [lsort -real -index 0 $sorted]
+    set count 0
+    for {set first 0} {$first < [llength $sorted]} {incr first 8} {
+        set group [lrange $sorted $first [expr {$first + 7}]]
+        set x 0.0
+        set y 0.0
+        set members {}
+        foreach entry $group {
+            set x [expr {$x + [lindex $entry 0]}]
+            set y [expr {$y + [lindex $entry 1]}]
+            lappend members [lindex $entry 2]
+        }
+        incr count
+        set n [llength $group]
+        buffer_loads $net $members $cell [expr {$x / $n}] [expr {$y / $n}] ${prefix}_$count
+    }
+}
+
+# ------------------------------------------------------------------
+# Geometry
+# ------------------------------------------------------------------
+
+set core    [$block getCoreArea]
+set core_x0 [micron [$core xMin]]
+set core_x1 [micron [$core xMax]]
+set core_y0 [micron [$core yMin]]
+set core_y1 [micron [$core yMax]]
+set width   [expr {$core_x1 - $core_x0}]
+
+# The spine runs along the middle of the channel between the north and
+# south SRAM rows, which is the core's middle.
+set spine_y [expr {($core_y0 + $core_y1) / 2.0}]
+set centre_x [expr {($core_x0 + $core_x1) / 2.0}]
+
+# H-tree levels: 2 gives a centre, two half-trunk nodes and four taps,
+# each tap serving a quarter of the core's length (940 um).
+set levels  2
+set taps    [expr {1 << $levels}]
+proc node_x {level index} {
+    upvar #0 core_x0 x0 width w
+    return [expr {$x0 + $w * (2 * $index + 1) / double(1 << ($level + 1))}]
+}
+
+note "spine" [format "y %.2f um, x %.2f to %.2f um, centre %.2f um" $spine_y $core_x0 $core_x1 $centre_x]
+note "taps" $taps
+
+# ------------------------------------------------------------------
+# core_clk: trunk sinks found by query
+# ------------------------------------------------------------------
+
+set core_port [$block findBTerm core_clk]
+set cfg_port  [$block findBTerm cfg_clk]
+set core_net  [$core_port getNet]
+set cfg_net   [$cfg_port getNet]
+
+set srams {}
+set gates {}
+set free  {}
+foreach iterm [loads_of $core_net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams $iterm
+    } elseif {[is_gate $inst]} {
+        lappend gates $iterm
+    } else {
+        lappend free $iterm
+    }
+}
+note "core_clk unit gates on the trunk" [llength $gates]
+note "core_clk SRAM clock pins" [llength $srams]
+note "core_clk free registers" [llength $free]
+
+# Each SRAM clock gets a buffer of its own at the pin, where its lead on
+# the registers is set below.
+set sram_nets {}
+set index 0
+foreach iterm $srams {
+    lassign [iterm_xy $iterm] x y
+    incr index
+    lappend sram_nets [buffer_loads $core_net [list $iterm] sg13g2_buf_4 $x $y clk_sram_$index]
+}
+
+# Free registers (reset synchronizers and the phase sampler) in clusters.
+if {[llength $free]} {
+    cluster_loads $core_net $free sg13g2_buf_4 clk_free
+}
+
+# ------------------------------------------------------------------
+# core_clk H-tree, built from the taps up
+# ------------------------------------------------------------------
+
+proc build_htree {net prefix cell_tap cell_trunk root_x root_y} {
+    upvar #0 levels levels taps taps spine_y spine_y core_x0 core_x0 width width
+
+    # taps: each trunk sink joins the tap of its quarter
+    set slabs [dict create]
+    foreach iterm [loads_of $net] {
+        lassign [iterm_xy $iterm] x y
+        set slab [expr {min($taps - 1, max(0, int(($x - $core_x0) / $width * $taps)))}]
+        dict lappend slabs $slab $iterm
+    }
+    set nodes {}
+    for {set index 0} {$index < $taps} {incr index} {
+        if {![dict exists $slabs $index]} continue
+        set tap [buffer_loads $net [dict get $slabs $index] $cell_tap [node_x $levels $index] $spine_y ${prefix}_tap$index]
+        dict set nodes $index [[driver_of $tap] getInst]
+    }
+
+    # inner levels, each node joining the two below it
+    for {set level [expr {$levels - 1}]} {$level >= 0} {incr level -1} {
+        set upper {}
+        dict for {index inst} $nodes {
+            dict lappend upper [expr {$index / 2}] [$inst findITerm A]
+        }
+        set nodes {}
+        dict for {index iterms} $upper {
+            set name [expr {$level == 0 ? "${prefix}_centre" : "${prefix}_l${level}_$index"}]
+            set node [buffer_loads $net $iterms $cell_trunk [node_x $level $index] $spine_y $name]
+            dict set nodes $index [[driver_of $node] getInst]
+        }
+    }
+
+    # root at the port, driving the feed down to the centre
+    buffer_loads $net [list [[dict get $nodes 0] findITerm A]] $cell_trunk $root_x $root_y ${prefix}_root
+}
+
+set port_box [$core_port getBBox]
+set core_port_x [micron [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+build_htree $core_net clk_core sg13g2_buf_8 sg13g2_buf_16 $core_port_x [expr {$core_y1 - 4.0}]
+
+# ------------------------------------------------------------------
+# cfg_clk: the same path to the west tap
+# ------------------------------------------------------------------
+
+# All cfg_clk registers sit at the west end beside the AXI4-Lite pins.
+# Their feed repeats the core_clk feed (root, centre, west half-trunk
+# node, west tap) a few rows north of it, so that both clocks reach the
+# west tap through equal wire and equal buffers.
+set cfg_gates {}
+set cfg_free  {}
+foreach iterm [loads_of $cfg_net] {
+    if {[is_gate [$iterm getInst]]} { lappend cfg_gates $iterm } else { lappend cfg_free $iterm }
+}
+note "cfg_clk gates" [llength $cfg_gates]
+note "cfg_clk free registers and latches" [llength $cfg_free]
+if {[llength $cfg_free]} {
+    cluster_loads $cfg_net $cfg_free sg13g2_buf_4 clk_cfg_free
+}
+set offset 7.56
+set cfg_tap [buffer_loads $cfg_net [loads_of $cfg_net] sg13g2_buf_8 [node_x $levels 0] [expr {$spine_y + $offset}] clk_cfg_tap0]
+set path {}
+for {set level [expr {$levels - 1}]} {$level >= 0} {incr level -1} {
+    set name [expr {$level == 0 ? "clk_cfg_centre" : "clk_cfg_l${level}_0"}]
+    set x [expr {$level == 0 ? $centre_x : [node_x $level 0]}]
+    buffer_loads $cfg_net [loads_of $cfg_net] sg13g2_buf_16 $x [expr {$spine_y + $offset}] $name
+}
+set cfg_box [$cfg_port getBBox]
+buffer_loads $cfg_net [loads_of $cfg_net] sg13g2_buf_16 \
+    [micron [expr {([$cfg_box xMin] + [$cfg_box xMax]) / 2}]] [expr {$core_y1 - 4.0}] clk_cfg_root
+
+# ------------------------------------------------------------------
+# Registers beside gates
+# ------------------------------------------------------------------
+
+# A unit gate drives both the gates of its stages and some registers of
+# its own. Those registers lie one gate and one leaf tree earlier than
+# the rest, and in a cluster shared with gates they could not be delayed
+# alone. They therefore go behind a buffer of their own, whose net gets a
+# tree and its balance delay apart from the gates.
+set direct_buffers 0
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_gate [$driver getInst]] || [[$driver getMTerm] getName] ne "GCLK"} continue
+    set gate_loads {}
+    set register_loads {}
+    foreach iterm [loads_of $net] {
+        if {[is_gate [$iterm getInst]]} { lappend gate_loads $iterm } else { lappend register_loads $iterm }
+    }
+    if {![llength $gate_loads] || ![llength $register_loads]} continue
+    lassign [iterm_xy $driver] x y
+    incr direct_buffers
+    buffer_loads $net $register_loads sg13g2_buf_4 $x $y clk_direct_$direct_buffers
+}
+note "register groups beside gates, own buffer" $direct_buffers
+
+# ------------------------------------------------------------------
+# Leaf trees below the gates
+# ------------------------------------------------------------------
+
+# The tree builder builds one tree on each gate's output and on each
+# free-register cluster, and nothing above them: listed nets only, so it
+# neither buffers the H-tree again nor balances across the gates. The
+# kit's fanout limit of 8 holds on clock nets too.
+set leaf_nets {}
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    if {([is_gate [$driver getInst]] && [[$driver getMTerm] getName] eq "GCLK")
+        || [string match clk_direct_* [[$driver getInst] getName]]} {
+        lappend leaf_nets [$net getName]
+    }
+}
+note "gate output and register-group nets" [llength $leaf_nets]
+
+set before [llength [$block getInsts]]
 clock_tree_synthesis \
+    -clk_nets                     [join $leaf_nets " "] \
     -buf_list                     {sg13g2_buf_4 sg13g2_buf_8} \
-    -root_buf                     sg13g2_buf_8 \
-    -tree_buf                     sg13g2_buf_8 \
+    -root_buf                     sg13g2_buf_4 \
+    -tree_buf                     sg13g2_buf_4 \
     -sink_clustering_buffer       sg13g2_buf_4 \
     -sink_clustering_enable \
     -sink_clustering_size         8 \
-    -sink_clustering_max_diameter 60 \
-    -distance_between_buffers     300 \
-    -balance_levels \
-    -apply_ndr                    none \
-    -repair_clock_nets
+    -sink_clustering_max_diameter 100 \
+    -apply_ndr                    none
+note "leaf tree buffers" [expr {[llength [$block getInsts]] - $before}]
 
-# The builder still leaves some branch roots behind clock gates with up
-# to 16 sinks. Their loads are split by place into groups of 8, each
-# behind a buffer of its own, until no clock net drives more than 8.
-set clock_fanout  8
+# The builder can leave a net with more than 8 loads. Its loads are split
+# by place into groups of 8, each behind a buffer of its own.
 set split_buffers 0
 for {set round 0} {$round < 3} {incr round} {
     set split 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [$iterm getAvgXY] found x y
-                lappend loads [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-            }
-        }
-        if {[llength $loads] <= $clock_fanout} continue
-        set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
-        for {set first 0} {$first < [llength $loads]} {incr first $clock_fanout} {
-            set group [lrange $loads $first [expr {$first + $clock_fanout - 1}]]
-            set pins {}
-            set x 0
-            set y 0
-            foreach load $group {
-                lappend pins [lindex $load 2]
-                incr x [lindex $load 0]
-                incr y [lindex $load 1]
-            }
-            incr split_buffers
-            insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins \
-                -location [list [micron [expr {$x / [llength $group]}]] [micron [expr {$y / [llength $group]}]]] \
-                -buffer_name clock_split_$split_buffers -net_name clock_split
-        }
+        set loads [loads_of $net]
+        if {[llength $loads] <= 8} continue
         incr split
+        cluster_loads $net $loads sg13g2_buf_4 clock_split_[incr split_buffers]
     }
     if {!$split} break
 }
-puts $report [format "%-36s %8d" "clock fanout split buffers" $split_buffers]
+note "clock nets split to fanout 8" $split_buffers
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
-# cfg_clk balanced to core_clk
+# Balance below the gates
 # ------------------------------------------------------------------
 
-# The cfg_clk tree has a hundred sinks against ten thousand on core_clk,
-# so its root is lengthened by buffers on the port net. One buffer gives
-# the step, the rest go in at once, and the arrival is read again.
+# Every register's clock arrival at the slow corner is read, and the
+# target is the latest mean of any leaf net in the first round; it then
+# stays. Going down from the ports, each net that lies below a gate (or
+# drives free registers) gets a chain of delay stages worth the least
+# that all registers below it still lack, less what was put in above it.
+# Gaps over 0.9 ns take sg13g2_dlygate4sd3_1 stages first, the rest
+# sg13g2_buf_2 stages. A stage is counted at its measured delay (the
+# first round assumes the top of its range), rounded down, so a round
+# puts in too little rather than too much, and the next round reads the
+# arrivals again.
 set ::clock_tree_built 1
-set core_mean [mean_clock_arrival core_clk slow]
-set cfg_mean  [mean_clock_arrival cfg_clk slow]
-puts $report [format "%-36s %8.3f ns" "core_clk mean arrival, slow" $core_mean]
-puts $report [format "%-36s %8.3f ns" "cfg_clk mean arrival before balance" $cfg_mean]
+set ::stage_cell  sg13g2_buf_2
+set ::stage_delay 0.40
+set ::gate_stage_delay 0.45
+set ::bulk_cell   sg13g2_dlygate4sd3_1
+set ::bulk_delay  0.80
+set ::balance_count 0
+set ::balance_target ""
 
-# A buffer stage adds about 0.1 ns at the slow corner, so each round
-# inserts a little less than the gap and reads the arrival again.
-set port [$block findBTerm cfg_clk]
-set port_x [micron [[$port getBBox] xMax]]
-set port_y [micron [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2}]]
-set balance_buffers 0
-for {set round 0} {$round < 4 && $core_mean - $cfg_mean > 0.06} {incr round} {
-    set count [expr {max(1, int(($core_mean - $cfg_mean) / 0.11))}]
-    for {set index 0} {$index < $count} {incr index} {
-        incr balance_buffers
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [[$port getNet] getName] \
-            -location [list [expr {$port_x + 5.0 * $balance_buffers}] $port_y] \
-            -buffer_name cfg_clk_balance_$balance_buffers -net_name cfg_clk_balance
-    }
-    estimate_parasitics -placement
-    set cfg_mean [mean_clock_arrival cfg_clk slow]
-}
-puts $report [format "%-36s %8d" "cfg_clk balance buffers" $balance_buffers]
-puts $report [format "%-36s %8.3f ns" "cfg_clk mean arrival after balance" $cfg_mean]
-
-# ------------------------------------------------------------------
-# SRAM clocks
-# ------------------------------------------------------------------
-
-# The tree builder hangs each SRAM behind a chain of delay buffers that
-# leaves A_CLK about 0.5 ns after the registers. The macros hold their
-# inputs for about 1 ns after A_CLK at the slow corner and read out in up
-# to 6.7 ns, while their inputs have a negative setup time. Each A_CLK
-# therefore moves up its chain to the first net at least 0.3 ns ahead of
-# the mean register arrival. The chain's unused tail stays until the next
-# stage, because removing cells in this session trips the resizer.
-set core_mean [mean_clock_arrival core_clk slow]
-set sram_lead 0.3
-set moves {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set clock_pin [get_pins [$inst getName]/A_CLK]
-    set target [[$inst findITerm A_CLK] getNet]
-    set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] core_clk slow]]
-    while {$arrival > $core_mean - $sram_lead} {
-        set driver ""
-        foreach iterm [$target getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+proc register_arrivals {} {
+    set arrivals [dict create]
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            if {![dict exists $corners slow]} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} continue
+            dict set arrivals $iterm [sta::time_sta_ui [dict get $corners slow]]
         }
-        if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
-        set input [get_pins [$driver getName]/A]
-        set target [[$driver findITerm A] getNet]
-        set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$input vertices] 0] rise] core_clk slow]]
     }
-    lappend moves $inst $target $arrival
+    return $arrivals
 }
-foreach {inst target arrival} $moves {
-    set iterm [$inst findITerm A_CLK]
-    if {[$iterm getNet] eq $target} continue
-    $iterm disconnect
-    $iterm connect $target
-    puts $report [format "%-36s %8.3f ns at %s" "[$inst getName] A_CLK" $arrival [$target getName]]
+
+# the net above a net in the clock tree, through buffers and gates
+proc parent_net {net} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set input [expr {[is_gate $inst] ? "CLK" : "A"}]
+    set iterm [$inst findITerm $input]
+    if {$iterm eq "NULL"} { return "" }
+    set parent [$iterm getNet]
+    return [expr {$parent eq "NULL" ? "" : $parent}]
 }
-estimate_parasitics -placement
+
+proc gated {net} {
+    for {set hops 0} {$net ne "" && $hops < 60} {incr hops} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { return 0 }
+        if {[is_gate [$driver getInst]]} { return 1 }
+        set net [parent_net $net]
+    }
+    return 0
+}
+
+# latest register arrival below each net, and each net's parent
+proc latest_below {arrivals} {
+    set latest [dict create]
+    set parent [dict create]
+    dict for {iterm arrival} $arrivals {
+        set net [$iterm getNet]
+        while {$net ne ""} {
+            if {[dict exists $latest $net] && [dict get $latest $net] >= $arrival} break
+            dict set latest $net $arrival
+            if {![dict exists $parent $net]} { dict set parent $net [parent_net $net] }
+            set net [dict get $parent $net]
+        }
+    }
+    return [list $latest $parent]
+}
+
+proc balance_round {round} {
+    set arrivals [register_arrivals]
+
+    if {$::balance_target eq ""} {
+        set leaf_sum [dict create]
+        set leaf_n   [dict create]
+        dict for {iterm arrival} $arrivals {
+            set net [$iterm getNet]
+            dict incr leaf_n $net
+            dict set leaf_sum $net [expr {([dict exists $leaf_sum $net] ? [dict get $leaf_sum $net] : 0.0) + $arrival}]
+        }
+        set ::balance_target -1e9
+        dict for {net sum} $leaf_sum {
+            set ::balance_target [expr {max($::balance_target, $sum / [dict get $leaf_n $net])}]
+        }
+    }
+    set target $::balance_target
+    lassign [latest_below $arrivals] latest parent
+
+    set values [lsort -real [dict values $arrivals]]
+    set ranked {}
+    foreach net [dict keys $latest] {
+        set depth 0
+        set up [dict get $parent $net]
+        while {$up ne "" && [dict exists $parent $up]} {
+            incr depth
+            set up [dict get $parent $up]
+        }
+        lappend ranked [list $depth $net]
+    }
+
+    # top down: what each allowed net adds on top of its ancestors
+    set plan {}
+    set added [dict create]
+    foreach entry [lsort -integer -index 0 $ranked] {
+        set net [lindex $entry 1]
+        set above 0.0
+        set up [dict get $parent $net]
+        while {$up ne ""} {
+            if {[dict exists $added $up]} { set above [expr {$above + [dict get $added $up]}] }
+            if {![dict exists $parent $up]} break
+            set up [dict get $parent $up]
+        }
+        if {![gated $net] && ![all_free $net]} continue
+        set gap [expr {$target - [dict get $latest $net] - $above}]
+        set bulk 0
+        if {$gap > 0.9} {
+            set bulk [expr {int(floor(($gap - 0.1) / $::bulk_delay))}]
+        }
+        # rounded down while the stage delay is a guess, to the nearest
+        # once it is measured
+        set driver [driver_of $net]
+        set at_gate [expr {$driver ne "" && [is_gate [$driver getInst]]}]
+        set step [expr {$at_gate ? $::gate_stage_delay : $::stage_delay}]
+        set rest [expr {($gap - $bulk * $::bulk_delay) / $step}]
+        set stages [expr {$round == 1 ? int(floor($rest)) : int(floor($rest + 0.3))}]
+        if {$bulk + $stages > 0} {
+            dict set added $net [expr {$bulk * $::bulk_delay + $stages * $step}]
+            lappend plan [list $net $bulk $stages [dict get $latest $net] $at_gate]
+        }
+    }
+    set at_gates 0
+    set total 0
+    foreach step $plan {
+        lassign $step net bulk stages
+        incr total [expr {$bulk + $stages}]
+        set driver [driver_of $net]
+        if {$driver ne "" && [is_gate [$driver getInst]]} { incr at_gates [expr {$bulk + $stages}] }
+    }
+    note "balance round $round" [format "target %.3f ns, registers %.3f to %.3f ns, %d nets, %d stages (%d at gate outputs)" \
+        $target [lindex $values 0] [lindex $values end] [llength $plan] $total $at_gates]
+
+    foreach step $plan {
+        lassign $step net bulk stages
+        lassign [iterm_xy [driver_of $net]] x y
+        for {set stage 0} {$stage < $stages + $bulk} {incr stage} {
+            incr ::balance_count
+            set cell [expr {$stage < $stages ? $::stage_cell : $::bulk_cell}]
+            buffer_loads $net [loads_of $net] $cell $x $y clk_balance_$::balance_count
+        }
+    }
+    if {![llength $plan]} { return 0 }
+
+    # measured delay of a stage, from the nets lengthened by bufs only
+    estimate_parasitics -placement
+    lassign [latest_below [register_arrivals]] latest_now
+    set gained {0 0.0 1 0.0}
+    set counted {0 0 1 0}
+    foreach step $plan {
+        lassign $step net bulk stages before at_gate
+        if {$bulk || ![dict exists $latest_now $net]} continue
+        dict set gained $at_gate [expr {[dict get $gained $at_gate] + [dict get $latest_now $net] - $before}]
+        dict incr counted $at_gate $stages
+    }
+    if {[dict get $counted 0]} {
+        set ::stage_delay [expr {max(0.08, [dict get $gained 0] / [dict get $counted 0])}]
+    }
+    if {[dict get $counted 1]} {
+        set ::gate_stage_delay [expr {max(0.08, [dict get $gained 1] / [dict get $counted 1])}]
+    }
+    note "  measured stage delay" [format "%.3f ns at gate outputs, %.3f ns elsewhere" $::gate_stage_delay $::stage_delay]
+    return [llength $plan]
+}
+
+# a net whose loads are all registers outside any gate's tree
+proc all_free {net} {
+    if {[gated $net]} { return 0 }
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [is_gate $inst]} { return 0 }
+        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
+
+for {set round 1} {$round <= 6} {incr round} {
+    if {![balance_round $round]} break
+}
+note "balance delay buffers" $::balance_count
+write_db $reports/4_balance.odb
+
+# ------------------------------------------------------------------
+# SRAM clock lead
+# ------------------------------------------------------------------
+
+# The macros hold A_DIN and A_BM up to 1.05 ns after A_CLK at the slow
+# corner (0.41 ns fast), A_ADDR 0.85 ns, and read out in 6.3 to 6.6 ns.
+# Their inputs have a setup time of -0.2 to -0.9 ns. A flop's clock to Q
+# and the shortest path give about 0.4 ns at slow, so each A_CLK leads the
+# registers' target by 0.8 ns at slow: input hold is met by the clock,
+# and the read path gains the same 0.8 ns.
+set sram_lead 0.80
+proc sram_arrival {iterm} {
+    sta::worst_slack_cmd max
+    set pin [sta_pin $iterm]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [sta::time_sta_ui [dict get $times core_clk slow]]
+}
+set arrivals [register_arrivals]
+set sum 0.0
+dict for {iterm arrival} $arrivals { set sum [expr {$sum + $arrival}] }
+set register_mean [expr {$sum / [dict size $arrivals]}]
+set values [lsort -real [dict values $arrivals]]
+note "register arrivals after balance, slow" [format "%.3f to %.3f ns, mean %.3f ns" [lindex $values 0] [lindex $values end] $register_mean]
+set sram_stages 0
+foreach net $sram_nets {
+    set pin [lindex [loads_of $net] 0]
+    for {set round 0} {$round < 3} {incr round} {
+        set lack [expr {$register_mean - $sram_lead - [sram_arrival $pin]}]
+        set bulk [expr {$lack > 0.9 ? int(floor(($lack - 0.1) / $::bulk_delay)) : 0}]
+        set stages [expr {int(floor(($lack - $bulk * $::bulk_delay) / $::stage_delay))}]
+        if {$bulk + $stages <= 0} break
+        set driver [driver_of [$pin getNet]]
+        lassign [iterm_xy $driver] x y
+        for {set stage 0} {$stage < $stages + $bulk} {incr stage} {
+            incr sram_stages
+            set cell [expr {$stage < $stages ? $::stage_cell : $::bulk_cell}]
+            buffer_loads [$pin getNet] [list $pin] $cell $x $y clk_sram_delay_$sram_stages
+        }
+        estimate_parasitics -placement
+    }
+    note "[[$pin getInst] getName] A_CLK lead" \
+        [format "%.3f ns" [expr {$register_mean - [sram_arrival $pin]}]]
+}
+note "SRAM clock delay buffers" $sram_stages
 
 detailed_placement
 
@@ -157,10 +566,19 @@ detailed_placement
 # Constraints on the built tree
 # ------------------------------------------------------------------
 
+write_db $reports/4_tree.odb
+
 # Port budgets count from the mean clock arrival, which exists only now.
-read_sdc constraints/func.sdc
+if {[catch {read_sdc constraints/func.sdc} message]} {
+    puts $::errorInfo
+    error $message
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+foreach clock {core_clk cfg_clk} {
+    note "$clock mean arrival, slow, before repair" [format "%.3f ns" [mean_clock_arrival $clock slow]]
+}
 
 # ------------------------------------------------------------------
 # Timing repair, slow and fast corners
@@ -168,7 +586,9 @@ estimate_parasitics -placement
 
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 -verbose
+set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 0.10 -allow_setup_violations -verbose
+note "hold repair cells, tree stage" [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 check_placement -verbose
 global_connect
@@ -182,9 +602,21 @@ write_db $build_dir/cts/4_cts.odb
 estimate_parasitics -placement
 foreach clock {core_clk cfg_clk} {
     foreach corner {slow fast} {
-        puts $report [format "%-36s %8.3f ns" "$clock mean arrival, $corner" [mean_clock_arrival $clock $corner]]
+        note "$clock mean arrival, $corner" [format "%.3f ns" [mean_clock_arrival $clock $corner]]
     }
 }
+set arrivals [register_arrivals]
+set values [lsort -real [dict values $arrivals]]
+note "register arrivals, slow" [format "%.3f to %.3f ns, %d registers" [lindex $values 0] [lindex $values end] [llength $values]]
+set tree 0
+set balance 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clk_balance_* $name] || [string match clk_sram_delay_* $name]} { incr balance }
+    if {[string match clk_* $name] || [string match clkbuf_* $name] || [string match clock_split_* $name]} { incr tree }
+}
+note "clock buffers (all)" $tree
+note "of them balance delay" $balance
 close $report
 
 sta::redirect_file_append_begin $reports/cts.rpt

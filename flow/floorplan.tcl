@@ -190,17 +190,29 @@ set channel_y0 [expr {$core_y0 + $large_h + $halo}]
 set channel_y1 [expr {$north_y - $halo}]
 puts $report [format "%-28s %8.2f to %.2f um" "middle region" $middle_x0 $middle_x1]
 
-# pixel input and its clock over the merge lanes
+# Both clocks enter side by side at the middle of the north edge, where
+# the clock trunk is fed (flow/cts.tcl), so that the chip routes them
+# from one point and holds them within 0.1 ns of each other. cfg_clk
+# leaves the west edge of the other control ports for this. Each pin sits
+# on a Metal2 track, ten tracks apart.
+set clock_x [expr {0.48 * round($die_width / 2.0 / 0.48)}]
+puts $report [format "%-28s %8.2f and %.2f um" "core_clk, cfg_clk at x" $clock_x [expr {$clock_x + 4.80}]]
+place_pin -pin_name core_clk -layer Metal2 -location [list $clock_x $die_height] \
+    -pin_size {0.20 0.72} -force_to_die_boundary
+place_pin -pin_name cfg_clk -layer Metal2 -location [list [expr {$clock_x + 4.80}] $die_height] \
+    -pin_size {0.20 0.72} -force_to_die_boundary
+
+# pixel input over the merge lanes
 set_io_pin_constraint -region top:[expr {$middle_x0 + 100.0}]-[expr {$middle_x1 - 100.0}] \
-    -pin_names [get_ports {core_clk s_axis_*}]
+    -pin_names [get_ports {s_axis_*}]
 
 # frame buffer write master beside the FIFO
 set_io_pin_constraint -region bottom:[expr {max($middle_x0, $middle_x1 - 400.0)}]-$middle_x1 \
     -pin_names [get_ports m_axi_*]
 
-# control, interrupt, clock, resets and scan at the line-store channel
+# control, interrupt, resets and scan at the line-store channel
 set_io_pin_constraint -region left:$channel_y0-$channel_y1 \
-    -pin_names [get_ports {cfg_clk core_rst_n cfg_rst_n s_axil_* irq scan_en test_mode scan_in* scan_out*}]
+    -pin_names [get_ports {core_rst_n cfg_rst_n s_axil_* irq scan_en test_mode scan_in* scan_out*}]
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2.0 -corner_avoidance 0
 

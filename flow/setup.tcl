@@ -40,6 +40,7 @@ proc open_stage {odb} {
     if {$failed} { error $message }
 
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    scale_fast_rc 0.88
 
     # cells the platform keeps out of repair
     set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -51,4 +52,23 @@ proc micron {dbu} {
 
 proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Sign-off extracts with the kit's nominal rules and scales capacitance
+# by 1.12 at the slow corner and 0.88 at the fast one. On run 08, the
+# platform's layer values on global routes read the 755 worst setup
+# endpoints 0.37 ns more pessimistic on average than the slow extraction
+# (0.66 ns with a further 1.12), so the slow corner keeps them. The fast
+# corner, which decides hold, takes them 12% down like sign-off, so that
+# the estimate does not add delay that the fast extraction lacks.
+proc scale_fast_rc {factor} {
+    set platform [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+    foreach line [split [read $platform] "\n"] {
+        if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+            set_layer_rc -corner fast -layer $layer -resistance $res -capacitance [expr {$cap * $factor}]
+        } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
+            set_wire_rc -corner fast -$kind -resistance $res -capacitance [expr {$cap * $factor}]
+        }
+    }
+    close $platform
 }

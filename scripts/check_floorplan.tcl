@@ -171,13 +171,16 @@ set middle_x0  [expr {$ls1_x1 + $halo_min}]
 set middle_x1  [expr {[lindex [box_microns [$row_ram getBBox]] 0] - $halo_min}]
 set channel_y0 [expr {$ls2_y1 + $halo_min}]
 set channel_y1 [expr {$ls0_y0 - $halo_min}]
+# the clocks enter side by side within 10 um of the north edge's middle
+set die_xm     [expr {($die_x0 + $die_x1) / 2.0}]
 
 # interface, port patterns, edge, low and high limit along that edge
 set sides [list \
-    "pixel input"  {s_axis_* core_clk} north $middle_x0 $middle_x1 \
+    "pixel input"  {s_axis_*}          north $middle_x0 $middle_x1 \
+    "clocks"       {core_clk cfg_clk}  north [expr {$die_xm - 10.0}] [expr {$die_xm + 10.0}] \
     "AXI4 master"  {m_axi_*}           south [expr {max($middle_x0, $middle_x1 - 400.0)}] $middle_x1 \
     "AXI4-Lite"    {s_axil_* irq}      west  $channel_y0 $channel_y1 \
-    "clock, reset" {cfg_clk *_rst_n}   west  $channel_y0 $channel_y1 \
+    "resets"       {*_rst_n}           west  $channel_y0 $channel_y1 \
     "scan"         {scan_* test_mode}  west  $channel_y0 $channel_y1]
 
 set claimed {}

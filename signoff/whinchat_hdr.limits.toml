@@ -104,3 +104,14 @@ load_ff   = 20
 [[goal]]
 figure = "bench_merge_rate_pct"
 min    = 100
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# 4:1 die of 3,794.88 x 948.78 um from 52% core utilization of the
+# frozen RTL's cells and SRAMs
+[[goal]]
+figure = "die_area_um2"
+min    = 3600505
+max    = 3600507
