@@ -42,9 +42,9 @@ proc walk {net port_xy gated} {
         if {[string match clk_balance_* [$inst getName]] || [string match clk_sram_delay_* [$inst getName]]} {
             set kind balance
         }
-        puts $::out "$kind {*}$driver_xy {*}[place_of $iterm]"
+        puts $::out "$kind [join $driver_xy] [join [place_of $iterm]]"
         if {[string match *lgcp* $master]} {
-            puts $::out "gate {*}[place_of $iterm]"
+            puts $::out "gate [join [place_of $iterm]]"
             walk [[$inst findITerm GCLK] getNet] {} 1
         } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
             walk [[$inst findITerm X] getNet] {} $gated
@@ -56,7 +56,7 @@ foreach port {core_clk cfg_clk} {
     set bterm [$block findBTerm $port]
     set box [$bterm getBBox]
     set xy [list [microns [$box xMin]] [microns [$box yMin]]]
-    puts $out "port $port {*}$xy"
+    puts $out "port $port [join $xy]"
     walk [$bterm getNet] $xy 0
 }
 close $out

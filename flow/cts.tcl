@@ -343,14 +343,14 @@ set ::bulk_delay  0.80
 set ::balance_count 0
 set ::balance_target ""
 
-proc register_arrivals {} {
+proc register_arrivals {{corner slow}} {
     set arrivals [dict create]
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         dict for {pin corners} $pins {
-            if {![dict exists $corners slow]} continue
+            if {![dict exists $corners $corner]} continue
             set iterm [sta::sta_to_db_pin $pin]
             if {$iterm eq "NULL"} continue
-            dict set arrivals $iterm [sta::time_sta_ui [dict get $corners slow]]
+            dict set arrivals $iterm [sta::time_sta_ui [dict get $corners $corner]]
         }
     }
     return $arrivals
@@ -520,43 +520,74 @@ write_db $reports/4_balance.odb
 # ------------------------------------------------------------------
 
 # The macros hold A_DIN and A_BM up to 1.05 ns after A_CLK at the slow
-# corner (0.41 ns fast), A_ADDR 0.85 ns, and read out in 6.3 to 6.6 ns.
-# Their inputs have a setup time of -0.2 to -0.9 ns. A flop's clock to Q
-# and the shortest path give about 0.4 ns at slow, so each A_CLK leads the
-# registers' target by 0.8 ns at slow: input hold is met by the clock,
-# and the read path gains the same 0.8 ns.
-set sram_lead 0.80
-proc sram_arrival {iterm} {
+# corner and 0.41 ns at the fast one, A_ADDR 0.85 and 0.34 ns, and read
+# out in 6.3 to 6.6 ns. Their inputs have a setup time of -0.2 to -0.9 ns.
+# A flop's clock to Q and the shortest path give about 0.4 ns at slow and
+# 0.2 ns at fast, so each A_CLK leads the registers' mean arrival by at
+# least 0.8 ns at slow and 0.45 ns at fast: input hold is met by the
+# clock, and the read path gains the lead. A delay cell shortens the fast
+# lead by a third of what it takes from the slow one, a buffer by nearly
+# half, so the chain is built a few stages at a time and measured at both
+# corners after each round, until either lead would drop below its floor.
+set lead_floor {slow 0.80 fast 0.45}
+set stage_step {slow 0.14 fast 0.06}
+set bulk_step  {slow 0.85 fast 0.30}
+
+proc sram_arrival {iterm corner} {
     sta::worst_slack_cmd max
     set pin [sta_pin $iterm]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    return [sta::time_sta_ui [dict get $times core_clk slow]]
+    return [sta::time_sta_ui [dict get $times core_clk $corner]]
 }
-set arrivals [register_arrivals]
-set sum 0.0
-dict for {iterm arrival} $arrivals { set sum [expr {$sum + $arrival}] }
-set register_mean [expr {$sum / [dict size $arrivals]}]
-set values [lsort -real [dict values $arrivals]]
-note "register arrivals after balance, slow" [format "%.3f to %.3f ns, mean %.3f ns" [lindex $values 0] [lindex $values end] $register_mean]
+
+proc mean_of {arrivals} {
+    set sum 0.0
+    dict for {iterm arrival} $arrivals { set sum [expr {$sum + $arrival}] }
+    return [expr {$sum / [dict size $arrivals]}]
+}
+
+set register_mean [dict create]
+foreach corner {slow fast} {
+    dict set register_mean $corner [mean_of [register_arrivals $corner]]
+}
+set values [lsort -real [dict values [register_arrivals slow]]]
+note "register arrivals after balance, slow" [format "%.3f to %.3f ns, mean %.3f ns" \
+    [lindex $values 0] [lindex $values end] [dict get $register_mean slow]]
+
+set sram_pins {}
+foreach net $sram_nets { lappend sram_pins [lindex [loads_of $net] 0] }
 set sram_stages 0
-foreach net $sram_nets {
-    set pin [lindex [loads_of $net] 0]
-    for {set round 0} {$round < 3} {incr round} {
-        set lack [expr {$register_mean - $sram_lead - [sram_arrival $pin]}]
-        set bulk [expr {$lack > 0.9 ? int(floor(($lack - 0.1) / $::bulk_delay)) : 0}]
-        set stages [expr {int(floor(($lack - $bulk * $::bulk_delay) / $::stage_delay))}]
-        if {$bulk + $stages <= 0} break
-        set driver [driver_of [$pin getNet]]
-        lassign [iterm_xy $driver] x y
-        for {set stage 0} {$stage < $stages + $bulk} {incr stage} {
+for {set round 0} {$round < 8} {incr round} {
+    set inserted 0
+    foreach pin $sram_pins {
+        set room {}
+        foreach corner {slow fast} {
+            dict set room $corner [expr {[dict get $register_mean $corner] - [sram_arrival $pin $corner] - [dict get $lead_floor $corner]}]
+        }
+        set bulk [expr {int(floor(min([dict get $room slow] / [dict get $bulk_step slow], [dict get $room fast] / [dict get $bulk_step fast])))}]
+        set stages 0
+        if {$bulk <= 0} {
+            set bulk 0
+            set stages [expr {min(4, int(floor(min([dict get $room slow] / [dict get $stage_step slow], [dict get $room fast] / [dict get $stage_step fast]))))}]
+        }
+        if {$bulk + $stages <= 0} continue
+        lassign [iterm_xy [driver_of [$pin getNet]]] x y
+        for {set stage 0} {$stage < $bulk + $stages} {incr stage} {
             incr sram_stages
-            set cell [expr {$stage < $stages ? $::stage_cell : $::bulk_cell}]
+            incr inserted
+            set cell [expr {$bulk ? $::bulk_cell : $::stage_cell}]
             buffer_loads [$pin getNet] [list $pin] $cell $x $y clk_sram_delay_$sram_stages
         }
-        estimate_parasitics -placement
     }
-    note "[[$pin getInst] getName] A_CLK lead" \
-        [format "%.3f ns" [expr {$register_mean - [sram_arrival $pin]}]]
+    if {!$inserted} break
+    estimate_parasitics -placement
+}
+foreach pin $sram_pins {
+    set leads {}
+    foreach corner {slow fast} {
+        lappend leads [expr {[dict get $register_mean $corner] - [sram_arrival $pin $corner]}]
+    }
+    note "[[$pin getInst] getName] A_CLK lead" [format "%.3f ns slow, %.3f ns fast" {*}$leads]
 }
 note "SRAM clock delay buffers" $sram_stages
 
@@ -587,7 +618,7 @@ foreach clock {core_clk cfg_clk} {
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 -verbose
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 0.10 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations -verbose
 note "hold repair cells, tree stage" [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 check_placement -verbose

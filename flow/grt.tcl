@@ -61,11 +61,13 @@ sta::redirect_file_end
 # ------------------------------------------------------------------
 
 # On the first routed layout, slew and capacitance ended up to 20% over
-# their limits, and hold 0.08 ns short of a 0.10 ns margin. A hold margin
-# of 0.20 ns found 7,800 endpoints and grew the area by over 4%.
+# their limits. A hold margin of 0.15 ns found 3,840 endpoints on the
+# designed tree (run 12), grew the area by 3% and took setup from +0.05
+# to -1.20 ns through delay cells on the output FIFO's write data, so hold
+# keeps 0.05 ns, and the fast corner's wires are already taken 12% down.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.15 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations -verbose
 
 global_route -start_incremental
 detailed_placement
