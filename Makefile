@@ -35,7 +35,7 @@ FUNC_SDC  = constraints/func.sdc
 # save_image needs a display server, and the offscreen one serves
 OPENROAD = BUILD_DIR=$(abspath $(BUILD)) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all synth floorplan pdn place scan cts grt route extract eco final views test signoff early clean check-floorplan check-floorplan-fault
+.PHONY: all synth floorplan pdn place scan cts grt route extract eco final views test signoff early clean check-floorplan check-floorplan-fault clock-picture
 
 all: final
 
@@ -162,6 +162,17 @@ $(VIEWS)/views.done: $(FINAL_ODB) $(STAMPS)/views.sha
 	done
 	cp $(BUILD)/final/6_final.gds $(VIEWS)/$(DESIGN).gds
 	touch $@
+
+# ------------------------------------------------------------------
+# Clock network picture
+# ------------------------------------------------------------------
+
+# runs/clock_tree.png is drawn from the tree stage's database after the
+# balance (cts/4_balance.odb).
+clock-picture: $(CTS_ODB)
+	PICTURE_ODB=$(BUILD)/cts/4_balance.odb PICTURE_OUT=$(BUILD)/cts/clock_lines.txt openroad -exit -no_init flow/clock_picture.tcl > $(BUILD)/cts/clock_picture.log 2>&1
+	klayout -zz -rd lines=$(BUILD)/cts/clock_lines.txt -rd png=$(BUILD)/cts/clock_tree.png -r flow/clock_picture.py
+	test -f $(BUILD)/cts/clock_tree.png
 
 # ------------------------------------------------------------------
 # Checks

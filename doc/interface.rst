@@ -17,7 +17,7 @@ channel.
 Port                     Dir    Bits  Clock     Edge   Use
 =======================  =====  ====  ========  =====  ==========================================
 core_clk                 in     1     -         north  core clock, 8.340 ns
-cfg_clk                  in     1     -         west   configuration clock, 16.680 ns, synchronous
+cfg_clk                  in     1     -         north  configuration clock, 16.680 ns, synchronous
 core_rst_n               in     1     async     west   core domain and AXI4 / AXI4-Stream reset
 cfg_rst_n                in     1     async     west   AXI4-Lite port reset
 s_axis_tdata             in     24    core_clk  north  two 12-bit pixels

@@ -150,15 +150,23 @@ at least 2 um apart.
 ==========================================  =====  ======================  =======
 Ports                                       Edge   Span (um)               Count
 ==========================================  =====  ======================  =======
-s_axis_*, core_clk                          north  x 1,716.72 to 2,958.48  40
+core_clk, cfg_clk                           north  x 1,897.44 and 1,902.24  2
+s_axis_*                                    north  x 1,716.72 to 2,958.48  38
 m_axi_*                                     south  x 2,658.48 to 3,058.48  133
 s_axil_*, irq                               west   y 220.24 to 747.44      107
-cfg_clk, core_rst_n, cfg_rst_n              west   y 220.24 to 747.44      3
+core_rst_n, cfg_rst_n                       west   y 220.24 to 747.44      2
 scan_en, test_mode, scan_in, scan_out       west   y 220.24 to 747.44      18
 ==========================================  =====  ======================  =======
 
 The pixel span is the middle region less 100 um at each end. The AXI4 span is
 the eastern 400 um of the middle region, next to the output FIFO.
+
+The two clock pins stand ten Metal2 tracks apart at the middle of the north
+edge, where the clock trunk is fed (section 10). The chip must hold the two
+clocks within 0.1 ns of each other at the block pins, which is simplest when
+it routes them from one point. cfg_clk therefore leaves the west edge that
+the other AXI4-Lite pins keep, and the architecture's pin table is changed
+in this one place.
 
 6 Power grid
 ============
@@ -295,52 +303,111 @@ Once the chains are stitched, every port except the two clocks gets an
 sg13g2_buf_4 next to its pin, so the chip sees one known input load and one
 known output drive on each port. The clock ports are buffered by the tree.
 
-10 Clock trees
-==============
+10 Clock distribution
+=====================
 
-Both clocks are built by the OpenROAD tree builder with sg13g2_buf_8 for
-the root and trunk and sg13g2_buf_4 for the leaf clusters. Left to choose,
-the builder made every tree buffer an sg13g2_buf_16, and the tree then took
-88% of the idle power (run 09). The settings are given below.
+10.1 Structure
+--------------
 
-===================================  ===========  ==============================================
-Setting                              Value        Reason
-===================================  ===========  ==============================================
-Sinks per leaf cluster               8            the kit's fanout limit, on clock nets too
-Leaf cluster diameter                60 um
-Distance between trunk buffers       300 um       at 100 um the tree took 3.3 ns
-Level balancing                      on           gated and free branches alike
-Non-default rules                    none         timing repair stops with ODB-0445 on them
-===================================  ===========  ==============================================
+Both clocks enter at the middle of the north edge (section 5) and are
+distributed by the tree stage (``flow/cts.tcl``) in the levels given below.
+Only the first three levels run while the block is idle. Every level below a
+clock gate stops with its gate.
 
-Each clock gate is a node of the tree, and the registers behind it form a
-branch of their own. The gates' clock pins are therefore reached earlier than
-the registers, which their enable paths allow for.
+=====  ===============================  ===============================  ================
+Level  Element                          Cell                             Ungated
+=====  ===============================  ===============================  ================
+1      root at the pin, feed to centre  sg13g2_buf_16                    yes
+2      H-tree: centre, two half nodes   sg13g2_buf_16                    yes
+3      four taps on the spine           sg13g2_buf_8                     yes
+4      unit clock gates                 sg13g2_slgcp_1                   clock pin only
+5      stage gates and register groups  sg13g2_slgcp_1, sg13g2_buf_4     no
+6      balance delay                    sg13g2_buf_2, dlygate4sd3        at free registers
+7      leaf trees to the registers      sg13g2_buf_4                     no
+=====  ===============================  ===============================  ================
 
-The builder leaves some branch roots behind clock gates with up to 16 sinks.
-Their loads are split by place into groups of 8, each behind a buffer of its
-own, so no clock net drives more than 8 pins.
+The trunk is an H-tree along the block's long axis. Its spine lies at the
+middle of the core (y 474.39 um), which is the middle of the channel between
+the north and south SRAM rows. The centre buffer sits under the pins at
+x 1,897.44 um, the two half nodes at a quarter of the core length to either
+side, and the four taps at the middle of each quarter (x 487.68, 1,427.52,
+2,367.36 and 3,307.20 um). Each branch of a level therefore has the same
+length: 455 um from the root to the centre, 940 um from the centre to a half
+node and 470 um from a half node to a tap. The root, centre and half nodes
+are sg13g2_buf_16, since each drives a run of up to 940 um. The script finds the trunk's sinks by query on the clock port's
+net and gives each to the tap of its quarter. They are the eleven unit clock
+gates, the six SRAM clock pins and six free registers (reset synchronizer and
+phase sampler).
 
-cfg_clk has about a hundred sinks against ten thousand on core_clk, so its
-tree is much shorter. After the trees are built, sg13g2_buf_8 stages are put
-in series on the cfg_clk port net until the mean arrival of cfg_clk at its
-registers is within 0.06 ns of that of core_clk at the slow corner. Paths
-between the two clocks then see the two trees' skew and the 0.1 ns allowed at
-the ports, as section 7 describes.
+Each clock gate is placed by the placer with the registers that it drives.
+The registers that a unit gate drives directly go behind a buffer of their
+own, so that they are not mixed into a cluster with the unit's stage gates.
+The tree builder then builds one leaf tree for each gate output and each such
+register group, and nothing above them, with clusters of at most eight sinks
+(the kit's fanout limit, which holds on clock nets too) and sg13g2_buf_4
+throughout. It neither buffers the trunk again nor balances the gates against
+each other, so it puts no delay ahead of any gate.
 
-The tree builder places each SRAM at the end of a chain of delay buffers that
-makes its clock pin late against the registers. An SRAM's inputs have a
-negative setup time and a hold time of about 1 ns at the slow corner, and its
-read path is the longest in the block, so a late A_CLK costs twice. Each
-A_CLK is therefore moved up its chain to the first net that is at least
-0.3 ns ahead of the mean register arrival, and the unused end of the chain is
-removed in the next stage. Hold at the SRAM inputs is then repaired with delay
-cells.
+10.2 Balance below the gates
+----------------------------
+
+The leaf trees differ in depth, and the registers beside a unit gate lack
+one gate and one leaf tree against the rest. The registers' clock arrivals
+are read at the slow corner on placement parasitics, and the target is the
+latest mean arrival of any leaf net. Going down from the ports, every net
+below a gate, or one that drives only free registers, gets a chain of delay
+stages worth the least that every register below it still lacks, less what
+its ancestors already received. Gaps above 0.9 ns take
+sg13g2_dlygate4sd3_1 stages of about 0.8 ns first, and sg13g2_buf_2 stages
+make up the rest. The first round counts each stage at the top of its delay
+range and rounds down, and later rounds count it at its measured delay and
+round to the nearest. Six rounds are run. Every chain sits below a gate, so
+it toggles only while its gate is open, except those of the free registers
+and the SRAM clocks (section 10.3), which run at idle.
+
+10.3 SRAM clocks
+----------------
+
+Each SRAM clock pin has a buffer of its own on its tap, followed by delay
+stages that set it ahead of the registers' mean arrival by at least 0.8 ns
+at the slow corner and 0.45 ns at the fast one. The leads follow from the
+macros' timing. Their inputs must be held up to 1.05 ns after A_CLK at the
+slow corner and 0.41 ns at the fast one (A_DIN and A_BM, with A_ADDR at 0.85
+and 0.34 ns), while a flop's clock-to-output and the shortest path give
+about 0.4 and 0.2 ns. The inputs' setup times are negative (-0.2 to
+-0.9 ns), and the read path from A_CLK (6.3 to 6.6 ns) is the longest in the
+block, so it gains what the inputs give up. Input hold is therefore met by
+the clock and not by delay cells on the data paths.
+
+The two floors bind in turn. A delay cell (sg13g2_dlygate4sd3_1) takes
+0.8 ns from the slow lead but only 0.27 ns from the fast one, and a buffer
+0.12 and 0.05 ns, while the registers' tree of buffers shrinks to about 40%
+from the slow corner to the fast one. Run 12 set the lead at the slow corner
+alone (0.8 to 0.9 ns), which left 0.19 ns at the fast corner, and hold repair
+then put four delay cells on the output FIFO's write-data tail. The chain is
+therefore built a few stages at a time, measured at both corners after each
+round, and stops before either lead falls below its floor.
+
+10.4 cfg_clk
+------------
+
+All cfg_clk registers, the AXI4-Lite port registers, their gate and the
+cfg_clk reset synchronizer, sit at the west end beside the AXI4-Lite pins.
+The cfg_clk feed repeats the core_clk path to the west tap (root, centre,
+west half node and tap, with the same cells and lengths) two rows north of
+it, and its registers then take part in the same balance as those of
+core_clk, with the same target. The two clocks' mean arrivals are reported
+by the tree stage and checked on the extracted layout by the project's
+clock-tree script.
+
+10.5 Repair after the tree
+--------------------------
 
 After the trees, the constraints are read again with the tree in place, so
 that the port budgets count from the mean register arrival. Slew and
-capacitance are repaired with a margin of 20%, and setup and hold at the slow
-and fast corners with a margin of 0.1 ns each.
+capacitance are repaired with a margin of 20%, setup at the slow corner with
+a margin of 0.1 ns and hold at the fast one with 0.05 ns. The stage reports
+the hold cells that this repair adds.
 
 11 Routing and layout
 =====================
@@ -360,9 +427,19 @@ Metal5     15%
 =========  ==========
 
 After global routing, design and timing are repaired again on the routed
-parasitics, with margins of 20% on slew and capacitance and 0.15 ns on hold,
-because the first routed layout moved them by about that much. Antenna
+parasitics, with margins of 20% on slew and capacitance, because the first
+routed layout moved them by about that much, and of 0.05 ns on setup and
+hold. A hold margin of 0.15 ns found 3,840 endpoints on the designed tree of
+run 12, grew the area by 3% and took setup from +0.05 to -1.20 ns. Antenna
 violations are repaired with sg13g2_antennanp diodes.
+
+Run 08's global-route timing was compared with its slow extraction on the
+755 worst setup endpoints. The platform's layer values on global routes
+read 0.37 ns more pessimistic on average than the extraction (0.66 ns with
+a further factor of 1.12), so the slow corner keeps them. The fast corner,
+which decides hold, takes them 12% down like the extraction. The outliers,
+up to 1.1 ns worse extracted, were paths through chains of hold delay cells,
+whose delay grows with the extracted load.
 
 The rows are filled with plain filler cells (sg13g2_fill_1 to sg13g2_fill_8)
 before detailed routing. The kit's decap cells are not used, because they
@@ -397,8 +474,16 @@ In run 08 a buffer that design repair added in the ECO (sg13g2_buf_1
 driving 182 fF) cost about 0.7 ns on the output FIFO's write data, which
 sign-off found and the stage's own timing did not. A second round on a fresh
 extraction of the first round's layout was tried in run 10. It left fewer
-failing endpoints but a worse worst slack (-0.71 against -0.52 ns), so the
-flow runs one round.
+failing endpoints but a worse worst slack (-0.71 against -0.52 ns).
+
+The stage therefore judges each round on its own extraction
+(``flow/eco.sh``). The routed layout is first timed on its extraction
+(``flow/judge.tcl``, setup at the slow corner and hold at the fast one).
+While either fails, a round repairs, reroutes the touched nets, and is
+extracted and timed afresh. A round is kept only when the sum of the
+negative worst setup and hold slacks rises by more than 5 ps, and the first
+round that gains nothing ends the stage with the best layout so far. Up to
+three rounds are run, and ``eco.rpt`` lists each round's figures.
 
 12 Hand-off views
 =================

@@ -165,6 +165,24 @@ predates the LINE_BEATS clamp of b7f1a1a.
      - 0
      - -
      - 1,091,236
+   * - 12
+     - b7f1a1a
+     - designed clock distribution, tree stage
+     - -0.64
+     - -6.76
+     - +0.08
+     - -
+     - -
+     - 1,882,928 (with SRAMs)
+   * - 12
+     - b7f1a1a
+     - designed clock distribution, global route (stopped in detailed route)
+     - -1.20
+     - -33.01
+     - +0.06
+     - 0
+     - -
+     - -
 
 2 Records
 =========
@@ -181,4 +199,5 @@ Each run that decided something has a short record beside this file:
 - ``08_clean_build.rst``: run G, the frozen RTL from a clean synthesis to the ECO;
 - ``09_whole_signoff_g.rst``: whole sign-off of run 08;
 - ``10_second_eco.rst``: a second ECO round, which made the worst slack worse;
-- ``11_tree_buffers.rst``: smaller clock tree buffers for idle power, to global route.
+- ``11_tree_buffers.rst``: smaller clock tree buffers for idle power, to global route;
+- ``12_designed_tree.rst``: the designed clock distribution, rebuilt from the floorplan.

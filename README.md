@@ -22,8 +22,8 @@ signed off**.
 The table gives each target of the specification against the latest
 measured figure, with the run behind it. Run 08 was built from synthesis on
 with the frozen RTL of commit b7f1a1a and the flow of commit 003c7e7. Later
-commits change how make hands the ECO stage its files, the project's checks
-and the tree stage's buffers (run 11, to global route only). Run 09 is the whole `signoff run` on it,
+commits change the clock distribution, the pins of the clocks and the ECO
+stage (runs 12 and 13, see Status). Run 09 is the whole `signoff run` on run 08,
 recorded in `runs/signoff.csv`. The own checks ran on the same layout.
 The run records are in `runs/`.
 
@@ -40,17 +40,17 @@ The run records are in `runs/`.
 | Static IR drop | <= 3% per rail | 0.09% (1.08 mV) on VDD, 0.07% on VSS | run 09 |
 | Current density | within the technology LEF's DCCURRENTDENSITY | 22.9% of the limit at worst (own check) | run 08 layout |
 | Power at full load | for the record | 18.10 mW at typical, 10.44 mW of it in the clock tree (sign-off workload window) | run 09 |
-| Idle power | <= 15% of full load | 19.4% (3.40 of 17.50 mW, extracted, typical): **missed** | own check, run 08 layout |
-| 960-pixel-line power | <= 62% of full load | 61.3% (extracted, typical) | own check, run 08 layout |
+| Idle power | <= 15% of full load | 19.4% (3.40 of 17.50 mW, extracted, typical): **missed**; 10.0% (1.11 of 11.10 mW) on the designed tree at the tree stage, placement parasitics | own check, run 08 layout; run 12 tree stage |
+| 960-pixel-line power | <= 62% of full load | 61.3% (extracted, typical); 57.4% on the designed tree at the tree stage | own check, run 08 layout; run 12 tree stage |
 | Flops behind clock gates | >= 90% | 99.84% | own check, synthesized netlist |
 | Operand isolation | no operand toggles while a lane is empty | 0 changes | own check, RTL |
-| Clock skew and insertion (own limits) | 0.30 ns, cfg_clk within 0.10 ns of core_clk | 1.17 ns, +0.41 ns: **missed** | own check, run 08 layout |
+| Clock skew and insertion (own limits) | 0.30 ns, cfg_clk within 0.10 ns of core_clk | 1.17 ns, +0.41 ns: **missed**; 0.48 ns, -0.02 ns on the designed tree at the tree stage | own check, run 08 layout; run 12 tree stage |
 | Throughput | merge_rate_pct 100 | 100 | run 09 (bench workload) |
 | Bench runs, gate-level runs | all pass | 12 of 12 on RTL, every run passes on the synthesized and the final netlist | run 09 |
 | Equivalence, RTL against netlist | pass | pass | run 09 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | run 09 |
 | Line and branch coverage | 90% | 100%, 100% | run 09 |
-| Cells | about 30,000 (size bar 1.5 x 60,000) | 49,895 synthesized, 38,138 without buffers and ties, KNEES 8 | run 08 |
+| Cells | at most 60,000, planned about 38,000 without buffers and ties and about 50,000 with them | 49,895 synthesized, 38,138 without buffers and ties, KNEES 8 | run 08 |
 | Outline | 4:1 rectangle, fixed at RTL freeze | 3,794.88 x 948.78 um die, 3,759.36 x 910.98 um core | run 08 |
 | Core utilization | 52% at the start | 51.79% at floorplan, 59% routed with SRAMs | run 08 |
 | Scan | 8 chains of about equal length, each shifting end to end | 8 chains of 1,165 to 1,166 flops, one lockup latch; 96 bits through each chain on the final netlist (own check) | run 08 |
@@ -81,18 +81,21 @@ Open, each in `signoff/pending` with its figure and cause:
   clock tree, whose buffers are all sg13g2_buf_16;
 - the project's own clock skew and insertion limits (1.17 ns and +0.41 ns).
 
-Since run 08 the tree stage names its buffers (sg13g2_buf_8 trunks,
-sg13g2_buf_4 leaves) instead of letting the builder choose sg13g2_buf_16.
-Run 11 tried that from run 08's placement to global route: full-load power
-fell from 18.2 to 14.3 mW and idle from 4.0 to 2.8 mW on placement
-parasitics, but idle stays at 19.6% of full load, and setup at global route
-improved from -0.68 to -0.42 ns. No layout of the current flow has been
-routed in detail or signed off, so the figures above stay those of runs 08
-and 09. The next work is fewer delay chains ahead of the clock gates (the
-rest of the idle power), a scan chain head chosen by clock arrival, hold
-repair at the FIFO SRAM's data inputs on the short branches, and a full
-rebuild and sign-off. A second ECO round (run 10) made the worst slack worse
-and is not part of the flow.
+Since runs 08 and 09 the clock distribution has been designed instead of
+left to the tree builder (physical design document, section 10): both clock
+pins side by side at the middle of the north edge, an H-tree trunk to four
+taps, one leaf tree per clock gate, balance delay below the gates and SRAM
+clocks set ahead of the registers at both corners. Run 12 rebuilt the frozen
+RTL from the floorplan with it. At the tree stage, on placement parasitics,
+the project's power check gave idle at 10.0% and 960-pixel lines at 57.4% of
+full load (11.1 mW), and its clock-tree check a register spread of 0.48 ns
+(own limit 0.30 ns) with cfg_clk 0.02 ns ahead of core_clk. Its global route
+had no overflow but lost setup (-1.20 ns) to hold delay cells at the output
+FIFO, because the SRAM clock lead had been set at the slow corner only. The
+tree stage now sets that lead at both corners, and run 13 rebuilds from it.
+Neither run is routed in detail or signed off, so the sign-off figures above
+stay those of runs 08 and 09. ECO rounds are now judged on their own
+extraction and stop when one gains nothing (`flow/eco.sh`).
 
 The block is one flat level with no hardened partition inside it, so
 sign-off times the whole design at once and no flat-timing script across a
