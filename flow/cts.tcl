@@ -477,6 +477,11 @@ proc balance_round {round} {
     }
     if {![llength $plan]} { return 0 }
 
+    # The stages of a chain go in at one point, and the legalizer spreads
+    # them; run 12 put up to 0.27 ns on some registers that way after the
+    # balance. Each round is therefore legalized before it is measured.
+    detailed_placement
+
     # measured delay of a stage, from the nets lengthened by bufs only
     estimate_parasitics -placement
     lassign [latest_below [register_arrivals]] latest_now
@@ -580,6 +585,7 @@ for {set round 0} {$round < 8} {incr round} {
         }
     }
     if {!$inserted} break
+    detailed_placement
     estimate_parasitics -placement
 }
 foreach pin $sram_pins {
