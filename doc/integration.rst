@@ -26,10 +26,42 @@ paths of 8.340 ns. The skew between the two clock ports, measured at the
 block pins, must stay within 0.1 ns at every corner. That skew is included in
 the block's constraints as extra uncertainty between the two clocks.
 
+Both clock pins are on Metal2 at the middle of the north edge, core_clk at
+x = 1,897.44 um and cfg_clk 4.8 um east of it, so that the chip can route
+both from one point with matched wires. Inside the block each clock reaches
+its registers through about 4.2 ns of tree at the slow corner, and the two
+trees are balanced to each other (physical design document, section 10).
+
 In scan shift both ports carry the 40 ns test clock with the same 0.1 ns skew
 limit.
 
-3 Resets
+3 Port timing
+=============
+
+Every port is timed against the mean clock arrival at the block's own
+registers (the register nearest that mean is the reference pin of each
+delay), so the budgets below are those that the chip sees at the block pins
+once it has clocked the block. The block's timing views carry the arcs from
+the clock pins, tree included. Inputs are driven by an sg13g2_buf_4 in the
+block's constraints and every port is loaded with 20 fF (10 fF on the pixel
+input).
+
+=====================  ========  ====================  ====================
+Interface              Clock     Input delay (ns)      Output delay (ns)
+=====================  ========  ====================  ====================
+AXI4-Stream pixels     core_clk  0.0 to 3.3            -
+AXI4 master            core_clk  0.0 to 4.2            0.0 to 4.2
+AXI4-Lite slave, irq   cfg_clk   0.0 to 7.5            0.0 to 7.5
+scan_in, scan_out      core_clk  0.0 to 4.2            0.0 to 4.2
+every port in shift    both      0.0 to 10.0           0.0 to 10.0
+=====================  ========  ====================  ====================
+
+In func mode scan_en and test_mode must be held at 0, and core_rst_n and
+cfg_rst_n are asynchronous with at most 4.17 ns of wire to their
+synchronizers. In shift mode both clocks run at 40 ns and scan_en and
+test_mode are held at 1.
+
+4 Resets
 ========
 
 core_rst_n resets the core domain and is also the reset of the block's
@@ -40,7 +72,15 @@ resets only the AXI4-Lite port registers and the interrupt flop. Both resets
 are asserted asynchronously and must be held for at least four cycles of
 their clock. They are released inside the block by its own synchronizers.
 
-4 Pixel source
+Either reset may be asserted alone. While cfg_rst_n alone is asserted the
+AXI4-Lite slave holds its ready outputs low, and the datapath and the
+registers keep running with their values. While core_rst_n alone is
+asserted the core domain is reset, pixel beats are dropped, the master
+drives no valid, and the slave holds its ready outputs low, because the
+registers behind it are in reset. An AXI4-Lite access in flight at either
+reset is completed or dropped as the specification, section 3.2, describes.
+
+5 Pixel source
 ==============
 
 The pixel source must meet the line protocol of the specification, section
@@ -49,7 +89,7 @@ at most three line times after its long line, and at least six line times
 without a line between frames. A line time at full width is 2,960 core
 cycles.
 
-5 Frame buffer
+6 Frame buffer
 ==============
 
 The block writes 11,520 bytes a row pair from FB_BASE and 8 bytes a row pair
@@ -58,7 +98,7 @@ from REC_BASE. A 1920 x 1280 frame takes 7,372,800 bytes of tile data and
 row flags, and swaps frame buffers by writing FB_BASE and REC_BASE and setting
 CTRL.COMMIT during a frame.
 
-6 Power
+7 Power
 =======
 
 The block's supply pins are TopMetal1 stripes that run north to south across
@@ -70,3 +110,27 @@ share. It is measured with sources at the crossings of such straps with the
 TopMetal1 pins of the same net, with VDD straps at y = 50 um and VSS straps at
 y = 100 um from the block's south edge, each repeated every 100 um. The drop
 in the chip's grid above those crossings comes on top of it.
+
+
+8 Scan and test
+===============
+
+The block has eight mux-D scan chains of 1,165 or 1,166 flops, from
+scan_in[7:0] to scan_out[7:0]. Chain 0 holds the cfg_clk flops first and
+passes to core_clk through one lockup latch, and the other chains are on
+core_clk only. test_mode bypasses the reset synchronizers and opens every
+clock gate through its test enable. scan_out is gated by scan_en, so it is
+low in func mode. The SRAMs are not in the chains, and their A_MEN is held
+low while scan_en is 1. Shift runs at 40 ns with both clock ports carrying
+the test clock.
+
+9 SRAMs
+=======
+
+The six SRAMs are the kit's single-port macros (four and one of 512 x 64,
+one of 256 x 64). A_DLY is tied to 1 and the BIST inputs are tied inactive.
+A_MEN is low in every cycle without an access. Each SRAM clock is set ahead
+of the registers by at least 0.8 ns at the slow corner and 0.45 ns at the
+fast one, so that the macros' input hold is met by the clock (physical
+design document, section 10.3). The macros' Liberty views cover the slow,
+typical and fast corners, and their layouts enter the GDS from the kit.

@@ -23,27 +23,28 @@ after it are the project's own OpenROAD scripts, each of which reads the
 database of the stage before and writes its own. They are listed below in
 flow order, each with its make target of the same name.
 
-============  =====================  ===============================================
-Stage         Script                 Work
-============  =====================  ===============================================
-floorplan     ``flow/floorplan.tcl``  buffer removal, tie cells, scan flops, outline,
-                                     SRAMs, pins
-pdn           ``flow/pdn.tcl``        power grid
-place         ``flow/place.tcl``      global placement, repair, legal placement
-scan          ``flow/scan.tcl``       shared tie cells, scan chains, lockup latch,
-                                     port buffers
-cts           ``flow/cts.tcl``        clock trees, cfg_clk balance, early SRAM clocks,
-                                     setup and hold repair
-grt           ``flow/grt.tcl``        global route, repair, antenna diodes
-route         ``flow/route.tcl``      filler cells, detailed route
-extract       ``flow/extract.tcl``    routed parasitics at the slow, typical and
-                                     fast corners
-eco           ``flow/eco.tcl``        repair on the extracted layout, incremental
-                                     route
-final         ``flow/final.tcl``      database, DEF, netlist, GDS and picture
-views         ``flow/views.tcl``      LEF abstract, Liberty per corner, netlist,
-                                     SPEF, SDC and GDS for integration
-============  =====================  ===============================================
+============  ========================  ===============================================
+Stage         Script                    Work
+============  ========================  ===============================================
+floorplan     ``flow/floorplan.tcl``    buffer removal, tie cells, scan flops, outline,
+                                        SRAMs, pins
+pdn           ``flow/pdn.tcl``          power grid
+place         ``flow/place.tcl``        global placement, repair, legal placement
+scan          ``flow/scan.tcl``         shared tie cells, scan chains, lockup latch,
+                                        port buffers
+cts           ``flow/cts.tcl``          H-tree trunk, leaf trees per gate, balance below
+                                        the gates, SRAM clock lead, setup and hold repair
+grt           ``flow/grt.tcl``          global route, repair, antenna diodes
+route         ``flow/route.tcl``        filler cells, detailed route
+extract       ``flow/extract.tcl``      routed parasitics at the slow, typical and
+                                        fast corners
+eco           ``flow/eco.sh``           repair rounds on the extracted layout, each
+                                        routed, extracted and judged (``eco.tcl``,
+                                        ``judge.tcl``)
+final         ``flow/final.tcl``        database, DEF, netlist, GDS and picture
+views         ``flow/views.tcl``        LEF abstract, Liberty per corner, netlist,
+                                        SPEF, SDC and GDS for integration
+============  ========================  ===============================================
 
 All figures below are from the full RTL with 8 knees and are recomputed by
 the stages on every run.
@@ -150,7 +151,7 @@ at least 2 um apart.
 ==========================================  =====  ======================  =======
 Ports                                       Edge   Span (um)               Count
 ==========================================  =====  ======================  =======
-core_clk, cfg_clk                           north  x 1,897.44 and 1,902.24  2
+core_clk, cfg_clk                           north  x 1,897.44, 1,902.24    2
 s_axis_*                                    north  x 1,716.72 to 2,958.48  38
 m_axi_*                                     south  x 2,658.48 to 3,058.48  133
 s_axil_*, irq                               west   y 220.24 to 747.44      107
@@ -493,18 +494,18 @@ folder of the build. Each timing view is written in an OpenROAD session that
 holds only its own corner, because with several corners loaded the fast view
 took the slow corner's clock-to-output delays.
 
-=======================  ==================================================
-View                     Content
-=======================  ==================================================
-whinchat_hdr.gds         final layout with the kit's cells and SRAMs merged
-whinchat_hdr.lef         abstract with pins and obstructions
-whinchat_hdr.v           netlist without filler cells
-whinchat_hdr_slow.lib    timing model, slow corner (1.08 V, 125 C)
-whinchat_hdr_typ.lib     timing model, typical corner (1.20 V, 25 C)
-whinchat_hdr_fast.lib    timing model, fast corner (1.32 V, -40 C)
-whinchat_hdr_CORNER.spef extracted parasitics of each corner
-whinchat_hdr.sdc         functional constraints as read in the slow session
-=======================  ==================================================
+========================  ==================================================
+View                      Content
+========================  ==================================================
+whinchat_hdr.gds          final layout with the kit's cells and SRAMs merged
+whinchat_hdr.lef          abstract with pins and obstructions
+whinchat_hdr.v            netlist without filler cells
+whinchat_hdr_slow.lib     timing model, slow corner (1.08 V, 125 C)
+whinchat_hdr_typ.lib      timing model, typical corner (1.20 V, 25 C)
+whinchat_hdr_fast.lib     timing model, fast corner (1.32 V, -40 C)
+whinchat_hdr_CORNER.spef  extracted parasitics of each corner
+whinchat_hdr.sdc          functional constraints as read in the slow session
+========================  ==================================================
 
 The timing models are written without the constraints' input driving cell,
 because the chip applies its own drivers and a driving cell in the block's

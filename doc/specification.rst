@@ -472,13 +472,13 @@ inactive, A_BM is all ones, and A_MEN is low in every cycle without an access
 and whenever scan_en is 1. Every A_DOUT bit is captured by a flop with no
 logic before it.
 
-==============================  ==============================  =======================================
-Instance                        Macro                           Use
-==============================  ==============================  =======================================
-u_line_store.u_ram0 to u_ram3   RM_IHPSG13_1P_512x64_c2_bm_bist one long line each, 480 words
-u_tile_encoder.u_row_ram        RM_IHPSG13_1P_512x64_c2_bm_bist pending row of the encoder, 480 words
-u_write_master.u_fifo_ram       RM_IHPSG13_1P_256x64_c2_bm_bist output backlog, 16 bursts of 16 words
-==============================  ==============================  =======================================
+==============================  ===============================  =======================================
+Instance                        Macro                            Use
+==============================  ===============================  =======================================
+u_line_store.u_ram0 to u_ram3   RM_IHPSG13_1P_512x64_c2_bm_bist  one long line each, 480 words
+u_tile_encoder.u_row_ram        RM_IHPSG13_1P_512x64_c2_bm_bist  pending row of the encoder, 480 words
+u_write_master.u_fifo_ram       RM_IHPSG13_1P_256x64_c2_bm_bist  output backlog, 16 bursts of 16 words
+==============================  ===============================  =======================================
 
 12 Power, clock gating and isolation
 ====================================
@@ -522,7 +522,6 @@ u_write_master       17,743                    12,729  4,287   35.6%            
 u_reg_file            1,608                     1,260    474    3.2%
 reset synchronizers      12                        12     12    0.0%
 top-level glue           43                         0      0    0.1%
-===================  ======  ========================  =====  ======  ===========
 Total                49,889                    38,139  9,326  100.0%            6
 ===================  ======  ========================  =====  ======  ===========
 

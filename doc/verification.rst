@@ -109,25 +109,25 @@ The sign-off command does not measure the targets below, so the project's
 own scripts do. Each has a make target and a bad-input run that must fail
 with a known message (``scripts/checks.mk``).
 
-==================  =============================  ==================================  ==========================
-Check               Script                         Measures, limit                     Bad input
-==================  =============================  ==================================  ==========================
-four_state          ``scripts/four_state.sh``      no control output unknown after     reg_file without its
-                                                   reset (Icarus, RTL)                 port resets
-isolation           ``scripts/isolation.sh``       no multiplier operand toggles       a merge lane operand
-                                                   while its lane is empty             without its enable
-gating_share        ``scripts/gating_share.tcl``   flops behind clock gates, 90%       a netlist with 40% gated
-scan_shift          ``scripts/scan_shift.sh``      a pattern shifts through every      chain 3 cut
-                                                   chain end to end (netlist)
-floorplan           ``scripts/check_floorplan.tcl`` outline, utilization, halos, SRAM   one SRAM flipped
-                                                   places, pins, layers, chains
-clock_tree          ``scripts/clock_tree.tcl``     register skew 0.30 ns per clock,    a database without a tree
-                                                   insertion within 0.10 ns
-power_ratio         ``scripts/power_ratio.sh``     idle 15% and 960-pixel lines 62%    a report with idle at 21%
-                                                   of full load, 12-line windows
-current_density     ``scripts/current_density.tcl`` DCCURRENTDENSITY of the technology  currents over the limit
-                                                   LEF on the IR run's currents
-==================  =============================  ==================================  ==========================
+==================  ===============================  ==================================  ==========================
+Check               Script                           Measures, limit                     Bad input
+==================  ===============================  ==================================  ==========================
+four_state          ``scripts/four_state.sh``        no control output unknown after     reg_file without its
+                                                     reset (Icarus, RTL)                 port resets
+isolation           ``scripts/isolation.sh``         no multiplier operand toggles       a merge lane operand
+                                                     while its lane is empty             without its enable
+gating_share        ``scripts/gating_share.tcl``     flops behind clock gates, 90%       a netlist with 40% gated
+scan_shift          ``scripts/scan_shift.sh``        a pattern shifts through every      chain 3 cut
+                                                     chain end to end (netlist)
+floorplan           ``scripts/check_floorplan.tcl``  outline, utilization, halos, SRAM   one SRAM flipped
+                                                     places, pins, layers, chains
+clock_tree          ``scripts/clock_tree.tcl``       register skew 0.30 ns per clock,    a database without a tree
+                                                     insertion within 0.10 ns
+power_ratio         ``scripts/power_ratio.sh``       idle 15% and 960-pixel lines 62%    a report with idle at 21%
+                                                     of full load, 12-line windows
+current_density     ``scripts/current_density.tcl``  DCCURRENTDENSITY of the technology  currents over the limit
+                                                     LEF on the IR run's currents
+==================  ===============================  ==================================  ==========================
 
 On a routed layout the clock-tree and power checks read the SPEF that
 ``make views`` extracts, and the current-density check reads the currents of

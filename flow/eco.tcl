@@ -112,6 +112,52 @@ foreach line [split $violators "\n"] {
 puts "eco: $sram_buffers SRAM output buffers"
 
 # ------------------------------------------------------------------
+# Shared hold delay
+# ------------------------------------------------------------------
+
+# Hold repair puts its delay where a net fans out, so a setup-critical
+# branch can carry delay that only another branch needs: in run 13 an
+# input's hold cell sat ahead of both the pixel registers and the unit
+# clock gate, whose clock pin lies 3 ns ahead of the registers. On a
+# failing setup path, the load that follows a shared hold cell moves to
+# the cell's input net. Hold repair below then pads only the branch that
+# needs it.
+set unshared {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set pins {}
+    foreach point [get_property $path points] {
+        lappend pins [get_full_name [get_property $point pin]]
+    }
+    for {set index 0} {$index < [llength $pins] - 1} {incr index} {
+        set pin_name [lindex $pins $index]
+        set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+        if {$inst eq "NULL" || ![string match hold* [$inst getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set loads 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads < 2} continue
+        lappend unshared [$inst getName] [lindex $pins [expr {$index + 1}]]
+    }
+}
+set moved 0
+foreach {name load_name} $unshared {
+    set inst [$block findInst $name]
+    set slash [string last / $load_name]
+    set load_inst [$block findInst [string range $load_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || $load_inst eq "NULL"} continue
+    set load [$load_inst findITerm [string range $load_name [expr {$slash + 1}] end]]
+    set input [[$inst findITerm A] getNet]
+    if {$load eq "NULL" || [$load getNet] ne [[$inst findITerm X] getNet]} continue
+    $load disconnect
+    $load connect $input
+    incr moved
+}
+puts "eco: $moved loads moved off shared hold delay cells"
+
+# ------------------------------------------------------------------
 # Setup and hold
 # ------------------------------------------------------------------
 

@@ -2,9 +2,9 @@
 .. 03_clock_gating.rst: idle power and unit-level clock gates
 .. ------------------------------------------------------------------
 
-======================================
+=======================================
 Run 03: idle power and unit clock gates
-======================================
+=======================================
 
 The power-ratio check (``scripts/power_ratio.sh``) was run on the scanned
 placement of commit da314ea, with activity from the testbench's workload,

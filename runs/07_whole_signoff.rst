@@ -2,9 +2,9 @@
 .. 07_whole_signoff.rst: first whole sign-off run, layout of run E
 .. ------------------------------------------------------------------
 
-=================================================
+===================================================
 Run 07: first whole sign-off on the layout of run E
-=================================================
+===================================================
 
 The whole sign-off command (``signoff run signoff/whinchat_hdr.toml -j 8``)
 ran on the final database and GDS of run 06 in 111 minutes, most of them in

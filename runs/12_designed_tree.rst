@@ -2,9 +2,9 @@
 .. 12_designed_tree.rst: designed clock distribution, rebuild
 .. ------------------------------------------------------------------
 
-======================================================
+===========================================================
 Run 12: designed clock distribution, rebuilt from floorplan
-======================================================
+===========================================================
 
 Runs 08 to 11 left the tree to the builder, which balanced each clock gate's
 clock pin against the registers with delay chains ahead of the gates. Those
