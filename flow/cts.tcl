@@ -245,6 +245,26 @@ buffer_loads $cfg_net [loads_of $cfg_net] sg13g2_buf_16 \
     [micron [expr {([$cfg_box xMin] + [$cfg_box xMax]) / 2}]] [expr {$core_y1 - 4.0}] clk_cfg_root
 
 # ------------------------------------------------------------------
+# Gate enabled from a port
+# ------------------------------------------------------------------
+
+# The pixel input's valid opens pix_rx's unit gate in the same cycle and
+# arrives 3.3 ns after the mean clock arrival, while a unit gate's clock
+# pin lies about 3.3 ns ahead of the registers. With a hold delay cell on
+# the input that left -0.19 ns at global route (run 13). This one gate is
+# clocked about 1 ns later, ahead of its pin, and the balance below it
+# shrinks by the same amount, so only the gate moves.
+set late_gate [$block findInst u_pix_rx.u_unit_gate.u_cell]
+if {$late_gate eq "NULL"} { error "no pix_rx unit gate" }
+set late_pin [$late_gate findITerm CLK]
+lassign [iterm_xy $late_pin] x y
+set index 0
+foreach cell {sg13g2_dlygate4sd3_1 sg13g2_buf_2} {
+    buffer_loads [$late_pin getNet] [list $late_pin] $cell $x $y clk_gate_delay_[incr index]
+}
+note "pix_rx unit gate clock delay" "sg13g2_dlygate4sd3_1 and sg13g2_buf_2"
+
+# ------------------------------------------------------------------
 # Registers beside gates
 # ------------------------------------------------------------------
 
