@@ -323,7 +323,13 @@ note "leaf tree buffers" [expr {[llength [$block getInsts]] - $before}]
 
 # The builder can leave a net with more than 8 loads. Its loads are split
 # by place into groups of 8, each behind a buffer of its own.
+#
+# The builder leaves a unit gate's output unbuffered when its sinks are
+# stage gates, and an sg13g2_slgcp_1 driving the split buffers over their
+# spread gave 0.95 ns of slew after extraction (run 13). Such a gate first
+# drives one sg13g2_buf_8 beside it, whose net is then split.
 set split_buffers 0
+set gate_buffers 0
 for {set round 0} {$round < 3} {incr round} {
     set split 0
     foreach net [$block getNets] {
@@ -331,11 +337,17 @@ for {set round 0} {$round < 3} {incr round} {
         set loads [loads_of $net]
         if {[llength $loads] <= 8} continue
         incr split
+        set driver [driver_of $net]
+        if {$driver ne "" && [is_gate [$driver getInst]]} {
+            lassign [iterm_xy $driver] x y
+            set net [buffer_loads $net $loads sg13g2_buf_8 $x $y clk_gate_out_[incr gate_buffers]]
+        }
         cluster_loads $net $loads sg13g2_buf_4 clock_split_[incr split_buffers]
     }
     if {!$split} break
 }
 note "clock nets split to fanout 8" $split_buffers
+note "gate outputs buffered before a split" $gate_buffers
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -486,13 +498,27 @@ proc balance_round {round} {
     note "balance round $round" [format "target %.3f ns, registers %.3f to %.3f ns, %d nets, %d stages (%d at gate outputs)" \
         $target [lindex $values 0] [lindex $values end] [llength $plan] $total $at_gates]
 
+    # What a unit gate's whole group lacks goes ahead of the gate, on its
+    # clock pin: the gate then opens later by the same amount, which its
+    # enable paths need, since a unit gate lies about 3 ns ahead of its
+    # registers. That chain runs at idle, the rest only with its gate.
     foreach step $plan {
         lassign $step net bulk stages
-        lassign [iterm_xy [driver_of $net]] x y
+        set driver [driver_of $net]
+        lassign [iterm_xy $driver] x y
+        set pin ""
+        set inst [$driver getInst]
+        if {[is_gate $inst] && ![gated [[$inst findITerm CLK] getNet]]} {
+            set pin [$inst findITerm CLK]
+        }
         for {set stage 0} {$stage < $stages + $bulk} {incr stage} {
             incr ::balance_count
             set cell [expr {$stage < $stages ? $::stage_cell : $::bulk_cell}]
-            buffer_loads $net [loads_of $net] $cell $x $y clk_balance_$::balance_count
+            if {$pin ne ""} {
+                buffer_loads [$pin getNet] [list $pin] $cell $x $y clk_balance_$::balance_count
+            } else {
+                buffer_loads $net [loads_of $net] $cell $x $y clk_balance_$::balance_count
+            }
         }
     }
     if {![llength $plan]} { return 0 }
