@@ -42,6 +42,12 @@ proc open_stage {odb} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     scale_fast_rc 0.88
 
+    # The kit allows 2.5 ns of slew. Nets that placement repair left on
+    # sg13g2_buf_1 and small gates reached 0.9 to 1.7 ns after extraction
+    # on the worst paths of run 13, well past their estimate, so the flow
+    # repairs to 0.75 ns.
+    set_max_transition 0.75 [current_design]
+
     # cells the platform keeps out of repair
     set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 }
