@@ -312,7 +312,7 @@ known output drive on each port. The clock ports are buffered by the tree.
 
 Both clocks enter at the middle of the north edge (section 5) and are
 distributed by the tree stage (``flow/cts.tcl``) in the levels given below.
-Only the first three levels run while the block is idle. Every level below a
+Only the first four levels run while the block is idle. Every level below a
 clock gate stops with its gate.
 
 =====  ===============================  ===============================  ================
@@ -321,7 +321,7 @@ Level  Element                          Cell                             Ungated
 1      root at the pin, feed to centre  sg13g2_buf_16                    yes
 2      H-tree: centre, two half nodes   sg13g2_buf_16                    yes
 3      four taps on the spine           sg13g2_buf_8                     yes
-4      unit clock gates                 sg13g2_slgcp_1                   clock pin only
+4      unit gates, chains ahead         sg13g2_slgcp_1, sg13g2_buf_2     chain and pin
 5      stage gates and register groups  sg13g2_slgcp_1, sg13g2_buf_4     no
 6      balance delay                    sg13g2_buf_2, dlygate4sd3        at free registers
 7      leaf trees to the registers      sg13g2_buf_4                     no
@@ -347,7 +347,12 @@ The tree builder then builds one leaf tree for each gate output and each such
 register group, and nothing above them, with clusters of at most eight sinks
 (the kit's fanout limit, which holds on clock nets too) and sg13g2_buf_4
 throughout. It neither buffers the trunk again nor balances the gates against
-each other, so it puts no delay ahead of any gate.
+each other, so it puts no delay ahead of any gate. It leaves a unit gate's
+output unbuffered where the sinks are stage gates, and the tree stage then
+splits such a net into groups of eight, each behind an sg13g2_buf_4. A gate
+first drives one sg13g2_buf_8 placed beside it, because an sg13g2_slgcp_1
+driving the spread group buffers gave 0.95 ns of slew after extraction in
+run 13.
 
 10.2 Balance below the gates
 ----------------------------
@@ -362,9 +367,24 @@ its ancestors already received. Gaps above 0.9 ns take
 sg13g2_dlygate4sd3_1 stages of about 0.8 ns first, and sg13g2_buf_2 stages
 make up the rest. The first round counts each stage at the top of its delay
 range and rounds down, and later rounds count it at its measured delay and
-round to the nearest. Six rounds are run. Every chain sits below a gate, so
-it toggles only while its gate is open, except those of the free registers
-and the SRAM clocks (section 10.3), which run at idle.
+round to the nearest. Each round is legalized before it is measured, because
+the stages of a chain go in at one point and the legalizer spreads them,
+which put up to 0.27 ns on some registers in run 12. Six rounds are run.
+
+What every register below a unit gate lacks goes ahead of that gate, on its
+clock pin, and the rest below the gates. A unit gate's clock pin lies about
+3 ns ahead of its registers, and its enable is timed to that pin, so the
+chain ahead of it gives the enable paths the same time back (-1.47 ns on the
+register file's storage gate after extraction in run 13). The chains ahead
+of the eleven unit gates, those of the free registers and those of the SRAM
+clocks (section 10.3) run at idle. Every other chain toggles only while its
+gate is open.
+
+pix_rx's unit gate is opened by the pixel input's valid in the same cycle,
+and that input arrives 3.3 ns after the mean clock arrival. Its clock pin
+takes one sg13g2_dlygate4sd3_1 and one sg13g2_buf_2 ahead of it before the
+balance, which left -0.19 ns (run 13) and -0.55 ns (run 14) at global route
+without them.
 
 10.3 SRAM clocks
 ----------------
@@ -430,7 +450,9 @@ Metal5     15%
 After global routing, design and timing are repaired again on the routed
 parasitics, with margins of 20% on slew and capacitance, because the first
 routed layout moved them by about that much, and of 0.05 ns on setup and
-hold. A hold margin of 0.15 ns found 3,840 endpoints on the designed tree of
+hold. Every stage repairs slew to 0.75 ns instead of the kit's 2.5 ns,
+because nets that placement left on sg13g2_buf_1 and small gates reached 0.9
+to 1.7 ns after extraction on the worst paths of run 13. A hold margin of 0.15 ns found 3,840 endpoints on the designed tree of
 run 12, grew the area by 3% and took setup from +0.05 to -1.20 ns. Antenna
 violations are repaired with sg13g2_antennanp diodes.
 
