@@ -363,9 +363,9 @@ estimate_parasitics -placement
 # that all registers below it still lack, less what was put in above it.
 # Gaps over 0.9 ns take sg13g2_dlygate4sd3_1 stages first, the rest
 # sg13g2_buf_2 stages. A stage is counted at its measured delay (the
-# first round assumes the top of its range), rounded down, so a round
-# puts in too little rather than too much, and the next round reads the
-# arrivals again.
+# first round assumes the top of its range), rounded down in the first and
+# last rounds and to the nearest in between, so that a round rather puts in
+# too little, and the next round reads the arrivals again.
 set ::clock_tree_built 1
 set ::stage_cell  sg13g2_buf_2
 set ::stage_delay 0.40
@@ -481,7 +481,7 @@ proc balance_round {round} {
         set at_gate [expr {$driver ne "" && [is_gate [$driver getInst]]}]
         set step [expr {$at_gate ? $::gate_stage_delay : $::stage_delay}]
         set rest [expr {($gap - $bulk * $::bulk_delay) / $step}]
-        set stages [expr {$round == 1 ? int(floor($rest)) : int(floor($rest + 0.3))}]
+        set stages [expr {$round == 1 || $round == $::balance_rounds ? int(floor($rest)) : int(floor($rest + 0.3))}]
         if {$bulk + $stages > 0} {
             dict set added $net [expr {$bulk * $::bulk_delay + $stages * $step}]
             lappend plan [list $net $bulk $stages [dict get $latest $net] $at_gate]
@@ -560,7 +560,8 @@ proc all_free {net} {
     return 1
 }
 
-for {set round 1} {$round <= 6} {incr round} {
+set ::balance_rounds 6
+for {set round 1} {$round <= $::balance_rounds} {incr round} {
     if {![balance_round $round]} break
 }
 note "balance delay buffers" $::balance_count

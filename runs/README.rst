@@ -183,6 +183,42 @@ predates the LINE_BEATS clamp of b7f1a1a.
      - 0
      - -
      - -
+   * - 13
+     - b7f1a1a
+     - SRAM lead at both corners, global route
+     - -0.19
+     - -0.19
+     - +0.02
+     - 0
+     - -
+     - -
+   * - 13
+     - b7f1a1a
+     - detailed route and one ECO round, own extraction
+     - -0.886
+     - -2.39
+     - +0.015
+     - 0
+     - 0 (router)
+     - -
+   * - 14
+     - b7f1a1a
+     - balance rounds legalized, global route
+     - -0.55
+     - -0.57
+     - -0.04
+     - 0
+     - -
+     - -
+   * - 16
+     - b7f1a1a
+     - unit gates' balance ahead of them, slew 0.75 ns, global route
+     - +0.05
+     - 0
+     - +0.02
+     - 0
+     - -
+     - 1,862,108 (with SRAMs)
 
 2 Records
 =========
@@ -200,4 +236,6 @@ Each run that decided something has a short record beside this file:
 - ``09_whole_signoff_g.rst``: whole sign-off of run 08;
 - ``10_second_eco.rst``: a second ECO round, which made the worst slack worse;
 - ``11_tree_buffers.rst``: smaller clock tree buffers for idle power, to global route;
-- ``12_designed_tree.rst``: the designed clock distribution, rebuilt from the floorplan.
+- ``12_designed_tree.rst``: the designed clock distribution, rebuilt from the floorplan;
+- ``13_both_corner_lead.rst``: SRAM lead at both corners, routed, ECO and whole sign-off;
+- ``14_unit_gate_timing.rst``: runs 14 to 16, unit gate timing and the balance rounds.

@@ -1,0 +1,51 @@
+.. ------------------------------------------------------------------
+.. 14_unit_gate_timing.rst: unit gate timing, runs 14 to 16
+.. ------------------------------------------------------------------
+
+==================================
+Runs 14 to 16: unit gate timing
+==================================
+
+Each of these runs started from the scan database of run 13, so the
+placement is the same.
+
+Run 14 (commit 0218c59, its tree stage run as trial t6) legalized each balance
+round before measuring it. The register spread at the tree stage fell from
+0.48 to 0.28 ns on the project's clock-tree script, within its 0.30 ns, and
+cfg_clk came within 0.012 ns of core_clk. Its global route read -0.55 ns on
+the same pix_rx unit gate as run 13 (from s_axis_tvalid, through a hold delay
+cell at the input) and was not routed further.
+
+Run 15 added one delay cell and one buffer ahead of pix_rx's unit gate and
+was stopped in the tree stage, when run 13's extraction showed the wider
+cause: every unit gate's clock pin lies about 3 ns ahead of its registers.
+
+Run 16 (commit be67530 for the tree stage, da91f4f from global route on)
+puts each unit gate's common balance ahead of its clock pin, buffers a gate's
+output with one sg13g2_buf_8 before its net is split, keeps the pix_rx gate
+delay and repairs slew to 0.75 ns from global route on. The tree stage's
+report::
+
+    gate outputs buffered before a split             6
+    balance delay buffers                            1505
+    register arrivals after balance, slow            3.488 to 3.902 ns, mean 3.609 ns
+    SRAM clock delay buffers                         35
+    hold repair cells, tree stage                    1030
+
+====================================  ==========  ==========  ==========
+Figure                                Run 13      Run 14      Run 16
+====================================  ==========  ==========  ==========
+Mean register arrival, slow (ns)      4.23        4.17        3.61
+Register spread, own script (ns)      0.48        0.28        0.43
+Hold repair cells, tree stage         1,320       1,172       1,030
+Setup WNS at global route (ns)        -0.19       -0.55       +0.05
+Setup TNS at global route (ns)        -0.19       -0.57       0
+Hold WNS at global route (ns)         +0.02       -0.04       +0.02
+Overflow at global route              0           0           0
+====================================  ==========  ==========  ==========
+
+Run 16 met setup and hold at global route for the first time on the frozen
+outline, with 0.55 ns less insertion delay than run 13. Its last balance
+round overshot (registers up to 3.90 ns against a target of 3.63 ns), so
+the spread rose to 0.43 ns; the last round now rounds down, as the first
+does.
