@@ -77,17 +77,39 @@ proc buffer_loads {net iterms cell x y name} {
 }
 
 # Groups loads by location into clusters of at most eight, each behind a
-# buffer at its centroid; returns the buffers' input pins.
+# buffer at its centroid; returns nothing. The loads are halved along the
+# longer side of their extent until each part holds eight or fewer, so a
+# cluster stays compact: chunks of eight taken in order of x alone spanned
+# the core's height and gave up to 0.49 ns of clock slew at registers.
+proc extent {entries} {
+    set xs {}
+    set ys {}
+    foreach entry $entries {
+        lappend xs [lindex $entry 0]
+        lappend ys [lindex $entry 1]
+    }
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+                 [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc bisect_loads {entries} {
+    lassign [extent $entries] wide tall
+    if {[llength $entries] <= 8} { return [list $entries] }
+    set sorted [lsort -real -index [expr {$wide >= $tall ? 0 : 1}] $entries]
+    set groups [expr {int(ceil([llength $entries] / 8.0))}]
+    set half [expr {int(round([llength $entries] * ceil($groups / 2.0) / $groups))}]
+    return [concat [bisect_loads [lrange $sorted 0 [expr {$half - 1}]]] \
+                   [bisect_loads [lrange $sorted $half end]]]
+}
+
 proc cluster_loads {net iterms cell prefix} {
-    set sorted {}
+    set entries {}
     foreach iterm $iterms {
         lassign [iterm_xy $iterm] x y
-        lappend sorted [list $x $y $iterm]
+        lappend entries [list $x $y $iterm]
     }
-    set sorted [lsort -real -index 0 $sorted]
     set count 0
-    for {set first 0} {$first < [llength $sorted]} {incr first 8} {
-        set group [lrange $sorted $first [expr {$first + 7}]]
+    foreach group [bisect_loads $entries] {
         set x 0.0
         set y 0.0
         set members {}
@@ -335,6 +357,9 @@ for {set round 0} {$round < 3} {incr round} {
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set loads [loads_of $net]
+        set driver [driver_of $net]
+        if {$driver eq "" || [string match clk_core_* [[$driver getInst] getName]]
+            || [string match clk_cfg_* [[$driver getInst] getName]]} continue
         if {[llength $loads] <= 8} continue
         incr split
         set driver [driver_of $net]
@@ -348,6 +373,28 @@ for {set round 0} {$round < 3} {incr round} {
 }
 note "clock nets split to fanout 8" $split_buffers
 note "gate outputs buffered before a split" $gate_buffers
+
+# A gate's registers can lie far apart, and the builder then left leaf nets
+# of up to eight registers spanning up to 1 mm, with up to 0.42 ns of clock
+# slew at the slow corner. The buffer of such a net is made stronger by its
+# span (width plus height): sg13g2_buf_8 beyond 150 um, sg13g2_buf_16
+# beyond 400 um.
+set upsized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_4"} continue
+    set entries {}
+    foreach iterm [loads_of $net] { lappend entries [iterm_xy $iterm] }
+    set span [tcl::mathop::+ {*}[extent [concat $entries [list [iterm_xy $driver]]]]]
+    if {$span <= 150.0} continue
+    set cell [expr {$span > 400.0 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    incr upsized
+}
+note "leaf buffers made stronger for their span" $upsized
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -502,14 +549,23 @@ proc balance_round {round} {
     # clock pin: the gate then opens later by the same amount, which its
     # enable paths need, since a unit gate lies about 3 ns ahead of its
     # registers. That chain runs at idle, the rest only with its gate.
+    #
+    # Where a buffer drives the net, the chain goes ahead of that buffer,
+    # which keeps driving the registers: an sg13g2_buf_2 at the end of a
+    # chain gave up to 400 ps of clock slew at registers at the typical
+    # corner (run 13), against sign-off's 150 ps. After a stage gate the
+    # chain drives the leaf tree's first buffers.
     foreach step $plan {
         lassign $step net bulk stages
         set driver [driver_of $net]
         lassign [iterm_xy $driver] x y
         set pin ""
         set inst [$driver getInst]
-        if {[is_gate $inst] && ![gated [[$inst findITerm CLK] getNet]]} {
-            set pin [$inst findITerm CLK]
+        set master [[$inst getMaster] getName]
+        if {[is_gate $inst]} {
+            if {![gated [[$inst findITerm CLK] getNet]]} { set pin [$inst findITerm CLK] }
+        } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+            set pin [$inst findITerm A]
         }
         for {set stage 0} {$stage < $stages + $bulk} {incr stage} {
             incr ::balance_count
@@ -517,6 +573,7 @@ proc balance_round {round} {
             if {$pin ne ""} {
                 buffer_loads [$pin getNet] [list $pin] $cell $x $y clk_balance_$::balance_count
             } else {
+                if {$stage == 0 && [llength [loads_of $net]] > 2} { set cell sg13g2_buf_4 }
                 buffer_loads $net [loads_of $net] $cell $x $y clk_balance_$::balance_count
             }
         }
