@@ -349,10 +349,19 @@ register group, and nothing above them, with clusters of at most eight sinks
 throughout. It neither buffers the trunk again nor balances the gates against
 each other, so it puts no delay ahead of any gate. It leaves a unit gate's
 output unbuffered where the sinks are stage gates, and the tree stage then
-splits such a net into groups of eight, each behind an sg13g2_buf_4. A gate
-first drives one sg13g2_buf_8 placed beside it, because an sg13g2_slgcp_1
-driving the spread group buffers gave 0.95 ns of slew after extraction in
-run 13.
+splits such a net into groups of at most eight, each behind an sg13g2_buf_4,
+by halving the loads along the longer side of their extent until each part
+is small enough. A gate first drives one sg13g2_buf_8 placed beside it,
+because an sg13g2_slgcp_1 driving the spread group buffers gave 0.95 ns of
+slew after extraction in run 13.
+
+A gate's registers can lie far apart, and the builder then leaves leaf nets
+of up to eight registers spanning up to 1 mm, with up to 0.42 ns of clock
+slew at the slow corner against sign-off's 150 ps at the typical one. The
+sg13g2_buf_4 that drives such a net is replaced by an sg13g2_buf_8 where its
+loads and itself span more than 150 um (width plus height), and by an
+sg13g2_buf_16 beyond 400 um. Splitting those nets instead added a tree level
+to their registers and, in trial t9, 75% more balance stages.
 
 10.2 Balance below the gates
 ----------------------------
@@ -370,6 +379,11 @@ range and rounds down, and later rounds count it at its measured delay and
 round to the nearest. Each round is legalized before it is measured, because
 the stages of a chain go in at one point and the legalizer spreads them,
 which put up to 0.27 ns on some registers in run 12. Six rounds are run.
+
+Where a buffer drives the lengthened net, the chain goes ahead of that
+buffer, which keeps driving the registers, because an sg13g2_buf_2 at the end
+of a chain gave up to 400 ps of clock slew at registers at the typical corner
+in run 13. After a stage gate the chain drives the leaf tree's first buffers.
 
 What every register below a unit gate lacks goes ahead of that gate, on its
 clock pin, and the rest below the gates. A unit gate's clock pin lies about

@@ -85,11 +85,40 @@ route estimate by up to +0.84 ns, so global route is no better a place to
 balance. The long clock nets behind weak drivers came out slowest, and the
 short ones faster than estimated.
 
-4 Fixes that followed
+4 Whole sign-off (run 13 S)
+===========================
+
+``signoff run signoff/whinchat_hdr.toml -D build=... -j 8 --record`` on the
+final database of run 13 (ECO round 1). Every check but three passed in both
+modes at every corner: hold, recovery and removal, port skew, crossings,
+equivalence, the bench on both netlists, coverage, mutants, routing,
+antennas, grid, IR drop, power and LVS. DRC had not ended when this record
+was written (the extra rules take about two hours).
+
+::
+
+    FAIL  electrical   17 of 19 items passed
+            slew/func/slow_1p08V_125C: 2 pins over; worst u_write_master.g_slot[1].g_word[1].u_word_gate.u_cell/GATE 2.513 ns (at most 2.507)
+    OPEN  slack        41 of 42 items passed
+            setup/func/slow_1p08V_125C: -0.60355 ns, u_line_store.err_skew$_DFF_PN0_/Q to u_reg_file.u_storage_gate.u_cell/GATE; 4 of 19298 endpoints miss
+    OPEN  clocks       14 of 16 items passed
+            slew/func/typ_1p20V_25C: 400.05 ps (at most 150), u_merge_lane0.first2$_DFF_P_/CLK; 281 of 9327 pins over
+
+The clock slew at registers came from sg13g2_buf_2 balance stages that
+drove leaf nets themselves, and from leaf nets of up to 1 mm.
+
+The project's power script on the same layout, extracted at the typical
+corner::
+
+    PASS power_ratio idle 9.4 % of full load (1.0276 of 10.9020 mW standard-cell power), limit 15 %
+    PASS power_ratio crop 57.0 % of full load (6.2090 of 10.9020 mW standard-cell power), limit 62 %
+
+5 Fixes that followed
 =====================
 
-Run 16 carries three changes, each from the figures above. A unit gate's
+Run 16 carries four changes, each from the figures above. A unit gate's
 common balance goes ahead of its clock pin, so the gate opens later by the
 same amount. A gate drives one sg13g2_buf_8 beside it before its net is split.
 pix_rx's unit gate takes one delay cell and one buffer ahead of its pin. The
-flow also repairs slew to 0.75 ns at every stage.
+flow also repairs slew to 0.75 ns from global route on. The clock slew at
+registers was then taken up in the tree-stage trials t7 to t10 (record 14).

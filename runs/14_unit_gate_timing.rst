@@ -49,3 +49,40 @@ outline, with 0.55 ns less insertion delay than run 13. Its last balance
 round overshot (registers up to 3.90 ns against a target of 3.63 ns), so
 the spread rose to 0.43 ns; the last round now rounds down, as the first
 does.
+
+Tree-stage trials t7 to t10
+===========================
+
+Run 13's whole sign-off failed the clock slew at registers (up to 400 ps
+at the typical corner, limit 150 ps, on 281 of 9,327 pins). The trials below
+rebuilt the tree stage alone from the same scan database, each adding one
+change to the last, and were judged with placement parasitics at the slow
+corner by the project's clock-tree script and a count of register clock pins
+over 0.2 ns of slew.
+
+=====  ============================================================  ==========
+Trial  Change                                                        Kept
+=====  ============================================================  ==========
+t7     last balance round rounds down; chains go ahead of the        yes
+       buffer that drives the lengthened net
+t8     split groups by halving along the longer side                 yes
+t9     nets spanning over 150 um split further                       no
+t10    leaf buffers sg13g2_buf_8 or buf_16 by span instead of t9     yes
+=====  ============================================================  ==========
+
+====================================  ========  ========  ========  ========
+Figure (tree stage, slow)             t7        t8        t9        t10
+====================================  ========  ========  ========  ========
+Register spread, own script (ns)      -         0.213     -         0.219
+cfg_clk against core_clk (ns)         -         +0.009    -         +0.010
+Register pins over 0.2 ns of slew     123       120       -         0
+Worst clock slew at a register (ns)   0.49      0.42      -         0.19
+Balance stages                        1,690     1,549     2,685     1,334
+Hold repair cells                     736       613       1,281     484
+Mean register arrival (ns)            3.59      3.50      3.55      3.18
+====================================  ========  ========  ========  ========
+
+In t10 setup and hold are met at the tree stage (+0.01 and +0.05 ns) with
+3.18 ns of insertion delay, 1.05 ns less than run 13. Run 17 takes t10's
+tree stage through global route, detailed route, extraction and the ECO
+stage.

@@ -11,49 +11,49 @@ AXI4. It is hardened as one flat block, `whinchat_hdr`, in IHP SG13G2 at
 
 ![Routed layout of whinchat_hdr](runs/layout_final.png)
 
-The picture is the final GDS of run 08 (frozen RTL of commit b7f1a1a, flow of
-commit 003c7e7): the four line-store SRAMs on the west half, the tile encoder's row
-SRAM north-east and the output FIFO SRAM south-east, with the logic in the
-channels between them. The block is routed and checked in full, but **not
-signed off**.
+The picture is the final GDS of run 13 (frozen RTL of commit b7f1a1a, flow
+of commit a52d4d4 with one ECO round): the four line-store SRAMs on the west
+half, the tile encoder's row SRAM north-east and the output FIFO SRAM
+south-east, with the logic in the channels between them. The block is routed
+and checked in full, but **not signed off**.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run behind it. Run 08 was built from synthesis on
-with the frozen RTL of commit b7f1a1a and the flow of commit 003c7e7. Later
-commits change the clock distribution, the pins of the clocks and the ECO
-stage (runs 12 and 13, see Status). Run 09 is the whole `signoff run` on run 08,
-recorded in `runs/signoff.csv`. The own checks ran on the same layout.
-The run records are in `runs/`.
+measured figure, with the run behind it. Run 13 was built with the frozen
+RTL of commit b7f1a1a (synthesis of run 08) and the designed clock
+distribution of commit a52d4d4, and run 13 S is the whole `signoff run` on
+its final database, recorded in `runs/signoff.csv`. Runs 16 and 17 and the
+tree-stage trials t7 to t10 came later with the flow changes that run 13 S
+called for; none of them has had a whole sign-off yet. The run records are in
+`runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | not signed off: setup and port skew fail, every other check of the command passes | run 09 |
-| Setup at the slow corner, func | >= 0 ns at 8.340 ns | -0.524 ns, TNS -3.31 ns, 15 endpoints (output FIFO write data) | run 09 |
-| Hold, recovery, removal, both modes, slow and fast | >= 0 ns | met | run 09 |
-| Port skew | within 0.5 ns of the mean at port registers | 0.534 ns at one scan chain head (core_clk, slow) | run 09 |
-| Clock slew, slew, capacitance, fanout, port buffers | within the limits | pass | run 09 |
-| DRC (kit decks) | clean | 0 markers in the main, extra, front, back and wells decks (SRAMs as black boxes, density not checked) | run 09 |
-| LVS | clean | clean (SRAMs as black boxes) | run 09 |
-| Antennas, router check | none | none | run 09 |
-| Static IR drop | <= 3% per rail | 0.09% (1.08 mV) on VDD, 0.07% on VSS | run 09 |
+| Sign-off | SIGNOFF PASS | not signed off: setup, clock slew at registers and data slew at two pins fail (each in `signoff/pending`), DRC not finished when this was written | run 13 S |
+| Setup at the slow corner, func | >= 0 ns at 8.340 ns | -0.604 ns, TNS -0.90 ns, 4 endpoints (enable of a unit clock gate); -0.194 ns on run 16's own extraction; met at global route in runs 16 and 17 | run 13 S; run 16; run 17 |
+| Hold, recovery, removal, both modes, slow and fast | >= 0 ns | met | run 13 S |
+| Port skew | within 0.5 ns of the mean at port registers | met | run 13 S |
+| Clock slew at registers | 150 ps at the typical corner | 400 ps on 281 of 9,327 pins: **missed**; no pin over 200 ps at the slow corner in trial t10 (placement parasitics) | run 13 S; t10 |
+| Slew, capacitance, fanout, port buffers | within the limits | 2 pins at 2.513 ns against 2.507 ns: **missed**; capacitance, fanout and port buffers pass | run 13 S |
+| LVS | clean | clean (SRAMs as black boxes) | run 13 S |
+| Antennas, routing | none | none | run 13 S |
+| Static IR drop | <= 3% per rail | pass | run 13 S |
 | Current density | within the technology LEF's DCCURRENTDENSITY | 22.9% of the limit at worst (own check) | run 08 layout |
-| Power at full load | for the record | 18.10 mW at typical, 10.44 mW of it in the clock tree (sign-off workload window) | run 09 |
-| Idle power | <= 15% of full load | 19.4% (3.40 of 17.50 mW, extracted, typical): **missed**; 10.0% (1.11 of 11.10 mW) on the designed tree at the tree stage, placement parasitics | own check, run 08 layout; run 12 tree stage |
-| 960-pixel-line power | <= 62% of full load | 61.3% (extracted, typical); 57.4% on the designed tree at the tree stage | own check, run 08 layout; run 12 tree stage |
+| Idle power | <= 15% of full load | 9.4% (1.03 of 10.90 mW standard-cell power, extracted, typical) | own check, run 13 |
+| 960-pixel-line power | <= 62% of full load | 57.0% (6.21 of 10.90 mW) | own check, run 13 |
 | Flops behind clock gates | >= 90% | 99.84% | own check, synthesized netlist |
 | Operand isolation | no operand toggles while a lane is empty | 0 changes | own check, RTL |
-| Clock skew and insertion (own limits) | 0.30 ns, cfg_clk within 0.10 ns of core_clk | 1.17 ns, +0.41 ns: **missed**; 0.48 ns, -0.02 ns on the designed tree at the tree stage | own check, run 08 layout; run 12 tree stage |
-| Throughput | merge_rate_pct 100 | 100 | run 09 (bench workload) |
-| Bench runs, gate-level runs | all pass | 12 of 12 on RTL, every run passes on the synthesized and the final netlist | run 09 |
-| Equivalence, RTL against netlist | pass | pass | run 09 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | run 09 |
-| Line and branch coverage | 90% | 100%, 100% | run 09 |
+| Clock skew and insertion (own limits) | 0.30 ns, cfg_clk within 0.10 ns of core_clk | extracted: 0.888 ns and -0.303 ns (run 13), 0.688 ns and -0.186 ns (run 16): **missed**; 0.219 ns and +0.010 ns at the tree stage of t10 | own check |
+| Throughput | merge_rate_pct 100 | 100 | run 13 S (bench workload) |
+| Bench runs, gate-level runs | all pass | every run passes on RTL, the synthesized and the final netlist | run 13 S |
+| Equivalence, RTL against netlist | pass | pass | run 13 S |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass | run 13 S |
+| Line and branch coverage | 90% | pass | run 13 S |
 | Cells | at most 60,000, planned about 38,000 without buffers and ties and about 50,000 with them | 49,895 synthesized, 38,138 without buffers and ties, KNEES 8 | run 08 |
-| Outline | 4:1 rectangle, fixed at RTL freeze | 3,794.88 x 948.78 um die, 3,759.36 x 910.98 um core | run 08 |
-| Core utilization | 52% at the start | 51.79% at floorplan, 59% routed with SRAMs | run 08 |
-| Scan | 8 chains of about equal length, each shifting end to end | 8 chains of 1,165 to 1,166 flops, one lockup latch; 96 bits through each chain on the final netlist (own check) | run 08 |
+| Outline | 4:1 rectangle, fixed at RTL freeze | 3,794.88 x 948.78 um die, 3,759.36 x 910.98 um core | run 13 |
+| Core utilization | 52% at the start | 51.7% at floorplan | run 13 |
+| Scan | 8 chains of about equal length, each shifting end to end | 8 chains of 1,165 to 1,166 flops, one lockup latch (floorplan check); the shift simulation last ran on run 08's netlist | run 13; run 08 |
 
 ## Status
 
@@ -65,37 +65,39 @@ stands in `signoff/pending` with its figure and cause.
 
 Closed: the specification, interface, verification and review documents;
 the reference model and its vectors; the frozen full-size RTL; the
-self-checking testbench with all twelve runs passing on RTL and on both
-netlists, coverage at 100% and the mutant bars met (the verification
-document gives the simulations and reasons for the six survivors); constraints for the func and shift modes; the flow from synthesis
-through scan, clock trees, routing, an ECO round on the extracted layout and
-the GDS; the hand-off views (`make views`); and a whole `signoff run` on the
-routed layout, in which every check passes except setup and port skew.
+self-checking testbench with every run passing on RTL and on both netlists,
+coverage and the mutant bars met; constraints for the func and shift modes;
+the flow from synthesis through scan, the designed clock distribution,
+routing, ECO rounds judged on their own extraction and the GDS; the hand-off
+views (`make views`); and the idle and 960-pixel power targets on a routed,
+extracted layout (run 13).
+
+The clock distribution is designed (physical design document, section 10):
+both clock pins side by side at the middle of the north edge, an H-tree trunk
+to four taps, one leaf tree per clock gate, balance delay below the gates
+and ahead of the unit gates, and SRAM clocks set ahead of the registers at
+both corners so that the macros' input hold needs no delay cells. Against
+run 08 it took full-load power from 17.5 to 10.9 mW and idle from 3.40 to
+1.03 mW, the tree stage's hold cells from 3,230 to 484 (t10) and the port
+skew miss away.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- setup -0.524 ns on the output FIFO's write data, from hold delay cells on
-  the shared write-data mux and a weak buffer that the ECO added;
-- port skew 0.534 ns (limit 0.5) at one scan chain head on a gated branch;
-- idle power at 19.4% of full load (limit 15%), almost all of it in the
-  clock tree, whose buffers are all sg13g2_buf_16;
-- the project's own clock skew and insertion limits (1.17 ns and +0.41 ns).
+- setup -0.604 ns at a unit clock gate's enable (run 13 S). Runs 16 and 17
+  meet setup and hold at global route, and run 16 read -0.194 ns on its own
+  extraction, where an ECO round made setup worse and was dropped;
+- clock slew at registers (run 13 S), which the tree stage of trial t10
+  removes on placement parasitics (run 17 carries it, not yet signed off);
+- data slew 2.513 ns at two pins (run 13 S), which the flow's 0.75 ns slew
+  target now repairs;
+- the project's own clock skew and cfg_clk offset on the extracted layout
+  (0.688 and -0.186 ns in run 16), which are met on placement parasitics but
+  not after extraction. The clock tree's estimate is off by -0.25 to
+  +0.34 ns per unit against the extraction.
 
-Since runs 08 and 09 the clock distribution has been designed instead of
-left to the tree builder (physical design document, section 10): both clock
-pins side by side at the middle of the north edge, an H-tree trunk to four
-taps, one leaf tree per clock gate, balance delay below the gates and SRAM
-clocks set ahead of the registers at both corners. Run 12 rebuilt the frozen
-RTL from the floorplan with it. At the tree stage, on placement parasitics,
-the project's power check gave idle at 10.0% and 960-pixel lines at 57.4% of
-full load (11.1 mW), and its clock-tree check a register spread of 0.48 ns
-(own limit 0.30 ns) with cfg_clk 0.02 ns ahead of core_clk. Its global route
-had no overflow but lost setup (-1.20 ns) to hold delay cells at the output
-FIFO, because the SRAM clock lead had been set at the slow corner only. The
-tree stage now sets that lead at both corners, and run 13 rebuilds from it.
-Neither run is routed in detail or signed off, so the sign-off figures above
-stay those of runs 08 and 09. ECO rounds are now judged on their own
-extraction and stop when one gains nothing (`flow/eco.sh`).
+`make signoff` has not run end to end from a clean checkout. The next work
+is a whole sign-off of the current flow (run 17 or a clean rebuild), clock
+balance that holds after extraction, and the hand-off of release 1.0.
 
 The block is one flat level with no hardened partition inside it, so
 sign-off times the whole design at once and no flat-timing script across a
