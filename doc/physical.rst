@@ -515,7 +515,7 @@ failing endpoints but a worse worst slack (-0.71 against -0.52 ns).
 
 The stage therefore judges each round on its own extraction
 (``flow/eco.sh``). The routed layout is first timed on its extraction
-(``flow/judge.tcl``, setup at the slow corner and hold at the fast one).
+(``flow/judge.tcl``, setup at the slow corner and hold at both).
 While either fails, a round repairs, reroutes the touched nets, and is
 extracted and timed afresh. A round is kept only when the sum of the
 negative worst setup and hold slacks rises by more than 5 ps, and the first

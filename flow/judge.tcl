@@ -4,8 +4,8 @@
 
 # usage: JUDGE_ODB=DB JUDGE_SPEF=DIR openroad -exit -no_init flow/judge.tcl
 # Prints one line, "judge SETUP_WNS SETUP_TNS HOLD_WNS HOLD_TNS" in ns,
-# setup at the slow corner and hold at the fast one, with the flow's
-# constraints. The ECO stage compares rounds by it.
+# setup at the slow corner and hold at both, with the flow's constraints.
+# The ECO stage compares rounds by it.
 
 set ::clock_tree_built 1
 source flow/setup.tcl
@@ -20,6 +20,8 @@ foreach corner {slow fast} {
 
 set setup_wns [sta::worst_slack -max -corner slow]
 set setup_tns [sta::total_negative_slack -max -corner slow]
-set hold_wns  [sta::worst_slack -min -corner fast]
-set hold_tns  [sta::total_negative_slack -min -corner fast]
+# Hold is taken at both corners: run 16 read -0.087 ns at the fast corner
+# here, and sign-off found -0.203 ns at the slow one on scan paths.
+set hold_wns  [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner slow])}]
+set hold_tns  [expr {[sta::total_negative_slack -min -corner fast] + [sta::total_negative_slack -min -corner slow]}]
 puts [format "judge %.3f %.3f %.3f %.3f" $setup_wns $setup_tns $hold_wns $hold_tns]

@@ -92,8 +92,9 @@ short ones faster than estimated.
 final database of run 13 (ECO round 1). Every check but three passed in both
 modes at every corner: hold, recovery and removal, port skew, crossings,
 equivalence, the bench on both netlists, coverage, mutants, routing,
-antennas, grid, IR drop, power and LVS. DRC had not ended when this record
-was written (the extra rules take about two hours).
+antennas, grid, IR drop (0.049% on VDD, 0.053% on VSS), power (11.49 mW at
+the typical corner), LVS and DRC (7,347 s). The verdict was SIGNOFF FAIL:
+26 passed; failed: electrical; open: slack, clocks.
 
 ::
 

@@ -86,3 +86,24 @@ In t10 setup and hold are met at the tree stage (+0.01 and +0.05 ns) with
 3.18 ns of insertion delay, 1.05 ns less than run 13. Run 17 takes t10's
 tree stage through global route, detailed route, extraction and the ECO
 stage.
+
+Run 16 routed and timed
+=======================
+
+Run 16 was routed in detail and extracted. Its own judgement read -0.194 ns
+of setup (TNS -1.55 ns) and -0.087 ns of hold at the fast corner. Its ECO
+round fixed hold but took setup to -0.887 ns on its extraction, so the stage
+dropped it and kept the routed layout, as designed. ``signoff run ... --only
+timing`` on that layout (run 16 S)::
+
+    figures: setup_slack_ns=0.061104 hold_slack_ns=-0.20285
+    fail hold/func/slow_1p08V_125C: -0.20285 ns, u_line_store.mg_short[4]$_DFF_P_/Q to u_line_store.short2[3]$_DFF_P_/SCD; 12 of 19296 endpoints miss
+    fail capacitance/func/slow_1p08V_125C: u_write_master.u_fifo_ram.u_macro/A_DOUT[3] 77.26 fF (at most 64)
+    fail slew/func/typ_1p20V_25C: 571.98 ps (at most 150), u_line_store.u_ram2.read_pending$_DFF_PN0_/CLK; 293 of 9327 pins over
+
+Setup is met in sign-off for the first time on the designed tree. Hold at
+the slow corner was not in the stage's judgement, which read the fast corner
+only; it now takes both. The SRAM output over its load limit is what the ECO
+round's output buffer fixes, and the clock slew is what trials t7 to t10
+fixed. The project's clock-tree script on run 16's extraction gave 0.688 ns
+of register spread and cfg_clk 0.186 ns ahead of core_clk.

@@ -210,6 +210,15 @@ predates the LINE_BEATS clamp of b7f1a1a.
      - 0
      - -
      - -
+   * - 13 S
+     - b7f1a1a
+     - whole sign-off of run 13: FAIL (electrical), setup and clocks open
+     - -0.604
+     - -0.90
+     - +0.052
+     - 0
+     - 0 (kit decks)
+     - 1,018,700
    * - 16
      - b7f1a1a
      - unit gates' balance ahead of them, slew 0.75 ns, global route
@@ -219,6 +228,15 @@ predates the LINE_BEATS clamp of b7f1a1a.
      - 0
      - -
      - 1,862,108 (with SRAMs)
+   * - 16 S
+     - b7f1a1a
+     - sign-off timing only, routed layout without ECO
+     - +0.061
+     - -
+     - -0.203
+     - 0
+     - -
+     - -
 
 2 Records
 =========

@@ -30,15 +30,17 @@ called for; none of them has had a whole sign-off yet. The run records are in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | not signed off: setup, clock slew at registers and data slew at two pins fail (each in `signoff/pending`), DRC not finished when this was written | run 13 S |
-| Setup at the slow corner, func | >= 0 ns at 8.340 ns | -0.604 ns, TNS -0.90 ns, 4 endpoints (enable of a unit clock gate); -0.194 ns on run 16's own extraction; met at global route in runs 16 and 17 | run 13 S; run 16; run 17 |
-| Hold, recovery, removal, both modes, slow and fast | >= 0 ns | met | run 13 S |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; setup and clock slew at registers open, data slew at two pins failed (all three now in `signoff/pending`) | run 13 S |
+| Setup at the slow corner, func | >= 0 ns at 8.340 ns | -0.604 ns, TNS -0.90 ns, 4 endpoints (enable of a unit clock gate); +0.061 ns in run 16 S | run 13 S; run 16 S |
+| Hold, recovery, removal, both modes, slow and fast | >= 0 ns | met (+0.052 ns); run 16 S -0.203 ns at the slow corner on 12 scan paths, its ECO round having been dropped | run 13 S; run 16 S |
 | Port skew | within 0.5 ns of the mean at port registers | met | run 13 S |
-| Clock slew at registers | 150 ps at the typical corner | 400 ps on 281 of 9,327 pins: **missed**; no pin over 200 ps at the slow corner in trial t10 (placement parasitics) | run 13 S; t10 |
+| Clock slew at registers | 150 ps at the typical corner | 400 ps on 281 of 9,327 pins: **missed** (run 16 S 572 ps); no pin over 200 ps at the slow corner in trial t10 (placement parasitics) | run 13 S; t10 |
 | Slew, capacitance, fanout, port buffers | within the limits | 2 pins at 2.513 ns against 2.507 ns: **missed**; capacitance, fanout and port buffers pass | run 13 S |
+| DRC (kit decks) | clean | pass | run 13 S |
 | LVS | clean | clean (SRAMs as black boxes) | run 13 S |
 | Antennas, routing | none | none | run 13 S |
-| Static IR drop | <= 3% per rail | pass | run 13 S |
+| Static IR drop | <= 3% per rail | 0.049% (0.59 mV) on VDD, 0.053% on VSS | run 13 S |
+| Power at full load | for the record | 11.49 mW at typical (sign-off workload window) | run 13 S |
 | Current density | within the technology LEF's DCCURRENTDENSITY | 22.9% of the limit at worst (own check) | run 08 layout |
 | Idle power | <= 15% of full load | 9.4% (1.03 of 10.90 mW standard-cell power, extracted, typical) | own check, run 13 |
 | 960-pixel-line power | <= 62% of full load | 57.0% (6.21 of 10.90 mW) | own check, run 13 |
@@ -48,8 +50,8 @@ called for; none of them has had a whole sign-off yet. The run records are in
 | Throughput | merge_rate_pct 100 | 100 | run 13 S (bench workload) |
 | Bench runs, gate-level runs | all pass | every run passes on RTL, the synthesized and the final netlist | run 13 S |
 | Equivalence, RTL against netlist | pass | pass | run 13 S |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass | run 13 S |
-| Line and branch coverage | 90% | pass | run 13 S |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | run 13 S |
+| Line and branch coverage | 90% | 100%, 100% | run 13 S |
 | Cells | at most 60,000, planned about 38,000 without buffers and ties and about 50,000 with them | 49,895 synthesized, 38,138 without buffers and ties, KNEES 8 | run 08 |
 | Outline | 4:1 rectangle, fixed at RTL freeze | 3,794.88 x 948.78 um die, 3,759.36 x 910.98 um core | run 13 |
 | Core utilization | 52% at the start | 51.7% at floorplan | run 13 |
@@ -83,9 +85,11 @@ skew miss away.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- setup -0.604 ns at a unit clock gate's enable (run 13 S). Runs 16 and 17
-  meet setup and hold at global route, and run 16 read -0.194 ns on its own
-  extraction, where an ECO round made setup worse and was dropped;
+- setup -0.604 ns at a unit clock gate's enable (run 13 S). Run 16 puts a
+  unit gate's common balance ahead of it and meets setup in sign-off timing
+  (+0.061 ns, run 16 S), but misses hold by 0.203 ns at the slow corner on
+  scan paths, because its ECO round made setup worse and was dropped and the
+  stage then judged hold at the fast corner only (it now judges both);
 - clock slew at registers (run 13 S), which the tree stage of trial t10
   removes on placement parasitics (run 17 carries it, not yet signed off);
 - data slew 2.513 ns at two pins (run 13 S), which the flow's 0.75 ns slew
