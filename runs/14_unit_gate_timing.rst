@@ -107,3 +107,13 @@ only; it now takes both. The SRAM output over its load limit is what the ECO
 round's output buffer fixes, and the clock slew is what trials t7 to t10
 fixed. The project's clock-tree script on run 16's extraction gave 0.688 ns
 of register spread and cfg_clk 0.186 ns ahead of core_clk.
+
+Run 17
+======
+
+Run 17 takes the tree stage of trial t10 (commit e0dc8d7) from the same
+scan database through global route and on. Global routing ended with no
+overflow (25.7% of the resource), setup at 0.00 ns and hold at +0.03 ns
+after repair, and a cell area of 1,879,428 um2 with the SRAMs. Its detailed
+route was restarted once with 14 threads instead of 4 to finish within the
+session.

@@ -228,6 +228,15 @@ predates the LINE_BEATS clamp of b7f1a1a.
      - 0
      - -
      - 1,862,108 (with SRAMs)
+   * - 17
+     - b7f1a1a
+     - tree stage of trial t10, global route
+     - 0.00
+     - 0
+     - +0.03
+     - 0
+     - -
+     - -
    * - 16 S
      - b7f1a1a
      - sign-off timing only, routed layout without ECO
