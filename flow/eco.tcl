@@ -12,6 +12,20 @@ set_propagated_clock [all_clocks]
 set block   [ord::get_db_block]
 set reports $::env(ECO_DIR)
 
+# Nets that the repair below changes lose their extracted parasitics. They
+# are estimated again from their incremental global routes, so the source
+# of estimates is set before the extraction is read over every net. Without
+# it, the repair stopped on a small block (RSZ-0074: no tree from global
+# routes), and run 08's round timed its new nets without wires (EST-0027).
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+estimate_parasitics -global_routing
+
 read_spef -corner slow $::env(ECO_PARASITICS)/slow.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/fast.spef
 
@@ -53,7 +67,6 @@ proc signal_nets {block} {
 }
 
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-remove_fillers
 
 set masters_before [dict create]
 foreach inst [$block getInsts] {
@@ -68,17 +81,9 @@ foreach net [signal_nets $block] {
 # Repair
 # ------------------------------------------------------------------
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -start_incremental
-
-# A net that the resizer touches loses its extracted parasitics and is
-# timed without wire load until sign-off extracts it again. On run E this
-# hid 1 ns on a new fanout buffer, so design repair fixes only real
-# violations and setup repair keeps a wider margin here.
+# A net that the resizer touches is timed on its global route until the
+# round is extracted again, so design repair fixes only real violations
+# and setup repair keeps a wider margin here.
 repair_design
 
 # ------------------------------------------------------------------

@@ -18,7 +18,7 @@ endef
 .PHONY: check-four-state check-four-state-fault check-isolation check-isolation-fault
 .PHONY: check-gating-share check-gating-share-fault check-scan-shift check-scan-shift-fault
 .PHONY: check-power check-power-fault check-current-density check-current-density-fault
-.PHONY: check-clock-tree check-clock-tree-fault
+.PHONY: check-clock-tree check-clock-tree-fault check-views check-views-fault
 
 # ------------------------------------------------------------------
 # Groups
@@ -98,3 +98,17 @@ check-current-density: $(CHECK_ROUTED)
 check-current-density-fault: $(SCAN_ODB)
 	mkdir -p $(CHECKS)
 	$(call expect_failure,CHECK_IR=tests/cases/current_over CHECK_ODB=$(SCAN_ODB) openroad -exit -no_init scripts/current_density.tcl,$(CHECKS)/current_density_fault.log,current_density,^FAIL current_density VDD: .* 1 over)
+
+# The views as a user reads them: the LEF abstract in a fresh database,
+# and the Liberty view in a one-instance top against the netlist with its
+# SPEF, at each corner.
+check-views: $(CHECK_ROUTED) $(VIEWS)/views.done
+	scripts/views_read_back.sh $(CHECK_ROUTED) $(VIEWS) $(CHECKS)/views
+
+# The slow corner's flat slacks against the fast corner's Liberty view, a
+# view written with the wrong corner's delays, must fail.
+check-views-fault: check-views
+	rm -rf $(CHECKS)/views_fault
+	mkdir -p $(CHECKS)/views_fault
+	cp $(CHECKS)/views/ports_flat_slow.txt $(CHECKS)/views/reference_slow.txt $(CHECKS)/views_fault/
+	$(call expect_failure,VIEWS_STEP=model VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) READ_BACK_DIR=$(CHECKS)/views_fault VIEW_LIBERTY=$(VIEWS)/$(DESIGN)_fast.lib openroad -exit -no_init scripts/views_read_back.tcl,$(CHECKS)/views_fault.log,views_read_back,^FAIL views_read_back: setup at .* at slow is)

@@ -72,6 +72,16 @@ if {[info exists ::env(CHECK_POWER_REPORT)]} {
     puts $output "# parasitics: $parasitics"
     puts $output [format "%-10s %12s %12s %12s %10s" run std_cell_mw macro_mw window_ns annotated]
 
+    # The split of the standard-cell power for the documents: dynamic
+    # power of the clock network (tree buffers and clock gates), of the
+    # registers and of the combinational logic, the cells' leakage, and
+    # the SRAMs beside them.
+    set split_file $::env(CHECK_ACTIVITY)/power_split.txt
+    set split [open $split_file w]
+    puts $split "# parasitics: $parasitics"
+    puts $split "# mW at the typical corner; clock, registers and logic are internal plus switching power"
+    puts $split [format "%-10s %9s %9s %9s %9s %9s %9s" run clock registers logic leakage std_cell sram]
+
     foreach run $runs {
         set stream [open $::env(CHECK_ACTIVITY)/$run.window]
         lassign [read $stream] start end
@@ -91,16 +101,28 @@ if {[info exists ::env(CHECK_POWER_REPORT)]} {
         sta::redirect_string_begin
         report_power
         set power [sta::redirect_string_end]
-        foreach group {Macro Pad Total} {
-            if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $power -> watts($group)]} {
+        foreach group {Sequential Combinational Clock Macro Pad Total} {
+            if {![regexp -line "^$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $power -> \
+                    internal($group) switching($group) leakage($group) watts($group)]} {
                 fail "no $group line in the power report of $run"
             }
         }
         set cells [expr {1e3 * ($watts(Total) - $watts(Macro) - $watts(Pad))}]
+        foreach group {Sequential Combinational Clock} {
+            set dynamic($group) [expr {1e3 * ($internal($group) + $switching($group))}]
+        }
+        set leak [expr {1e3 * ($leakage(Sequential) + $leakage(Combinational) + $leakage(Clock))}]
+        set parts [expr {$dynamic(Clock) + $dynamic(Sequential) + $dynamic(Combinational) + $leak}]
+        if {abs($parts - $cells) > 0.01 * $cells + 1e-4} {
+            fail [format "the groups of %s add up to %.4f mW, not %.4f mW" $run $parts $cells]
+        }
+        puts $split [format "%-10s %9.4f %9.4f %9.4f %9.4f %9.4f %9.4f" $run $dynamic(Clock) \
+            $dynamic(Sequential) $dynamic(Combinational) $leak $cells [expr {1e3 * $watts(Macro)}]]
         puts $output [format "%-10s %12.4f %12.4f %12.1f %9.1f%%" $run $cells [expr {1e3 * $watts(Macro)}] \
             [expr {$end - $start}] $annotated_pct]
     }
     close $output
+    close $split
 }
 
 # ------------------------------------------------------------------
