@@ -50,11 +50,16 @@ for round in $(seq 1 "$rounds"); do
     fi
     dir=$out/round$round
     mkdir -p "$dir"
-    ECO_LAYOUT=$best_db ECO_PARASITICS=$best_spef ECO_DIR=$dir \
-        "${openroad_cmd[@]}" flow/eco.tcl > "$dir/eco.log" 2>&1
-    test -f "$dir/5_eco.odb"
-    EXTRACT_ODB=$dir/5_eco.odb EXTRACT_DIR=$dir \
-        "${openroad_cmd[@]}" flow/extract.tcl > "$dir/extract.log" 2>&1
+    # A round that stops keeps the best layout so far and ends the stage;
+    # the record says so.
+    if ! ECO_LAYOUT=$best_db ECO_PARASITICS=$best_spef ECO_DIR=$dir \
+            "${openroad_cmd[@]}" flow/eco.tcl > "$dir/eco.log" 2>&1 \
+        || [ ! -f "$dir/5_eco.odb" ] \
+        || ! EXTRACT_ODB=$dir/5_eco.odb EXTRACT_DIR=$dir \
+            "${openroad_cmd[@]}" flow/extract.tcl > "$dir/extract.log" 2>&1; then
+        echo "round $round stopped with an error and is dropped; the stage ends: $(grep -m 1 -E '^(\[ERROR|Error)' "$dir/eco.log" "$dir/extract.log" 2>/dev/null)" >> "$record"
+        break
+    fi
     read -r setup setup_tns hold hold_tns <<< "$(judge "$dir/5_eco.odb" "$dir" "$dir/judge.log")"
     this_score=$(score "$setup" "$setup_tns" "$hold" "$hold_tns")
     printf '%-8s %9s %9s %9s %9s %9s\n' "$round" "$setup" "$setup_tns" "$hold" "$hold_tns" "$this_score" >> "$record"

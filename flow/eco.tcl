@@ -12,11 +12,15 @@ set_propagated_clock [all_clocks]
 set block   [ord::get_db_block]
 set reports $::env(ECO_DIR)
 
-# Nets that the repair below changes lose their extracted parasitics. They
-# are estimated again from their incremental global routes, so the source
-# of estimates is set before the extraction is read over every net. Without
-# it, the repair stopped on a small block (RSZ-0074: no tree from global
-# routes), and run 08's round timed its new nets without wires (EST-0027).
+# Nets that the repair below changes lose their extracted parasitics and
+# are estimated again, so the source of estimates is set before the
+# extraction is read over every net. Without it, run 08's round timed its
+# new nets without wires (EST-0027), and run 18's round put an
+# sg13g2_buf_1 on eight loads (0.93 ns of slew). Estimates from global
+# routes stopped a second round (RSZ-0074, a route to 5 of 6 pins): the
+# stored guides miss what antenna repair and the last round changed, and
+# global_route does not route a layout whose nets all have wires. So
+# changed nets are estimated on placement, as Steiner trees.
 remove_fillers
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
@@ -24,7 +28,7 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 
 read_spef -corner slow $::env(ECO_PARASITICS)/slow.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/fast.spef
