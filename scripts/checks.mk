@@ -29,7 +29,7 @@ checks-rtl: check-four-state check-four-state-fault check-isolation check-isolat
 
 checks-placed: check-scan-shift check-scan-shift-fault check-clock-tree-fault check-current-density-fault
 
-checks-routed: check-clock-tree check-power check-current-density
+checks-routed: check-clock-tree check-power check-current-density check-views check-views-fault
 
 # ------------------------------------------------------------------
 # RTL and synthesized netlist
@@ -106,9 +106,10 @@ check-views: $(CHECK_ROUTED) $(VIEWS)/views.done
 	scripts/views_read_back.sh $(CHECK_ROUTED) $(VIEWS) $(CHECKS)/views
 
 # The slow corner's flat slacks against the fast corner's Liberty view, a
-# view written with the wrong corner's delays, must fail.
-check-views-fault: check-views
+# view written with the wrong corner's delays, must fail with the model's
+# output setup slack over 1 ns better than the netlist's.
+check-views-fault: $(VIEWS)/views.done
 	rm -rf $(CHECKS)/views_fault
 	mkdir -p $(CHECKS)/views_fault
-	cp $(CHECKS)/views/ports_flat_slow.txt $(CHECKS)/views/reference_slow.txt $(CHECKS)/views_fault/
-	$(call expect_failure,VIEWS_STEP=model VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) READ_BACK_DIR=$(CHECKS)/views_fault VIEW_LIBERTY=$(VIEWS)/$(DESIGN)_fast.lib openroad -exit -no_init scripts/views_read_back.tcl,$(CHECKS)/views_fault.log,views_read_back,^FAIL views_read_back: setup at .* at slow is)
+	VIEWS_STEP=flat VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) READ_BACK_DIR=$(CHECKS)/views_fault sta -no_splash -exit scripts/views_read_back.tcl > $(CHECKS)/views_fault/flat.log 2>&1
+	$(call expect_failure,VIEWS_STEP=model VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) READ_BACK_DIR=$(CHECKS)/views_fault VIEW_LIBERTY=$(VIEWS)/$(DESIGN)_fast.lib sta -no_splash -exit scripts/views_read_back.tcl,$(CHECKS)/views_fault.log,views_read_back,^views_read_back slow output setup .*model minus flat .* to +[1-9][0-9]*\.[0-9]* ns)

@@ -19,7 +19,10 @@ database=${1:?final database}
 views=${2:?views folder}
 out=${3:?output folder}
 corners=${4:-slow typ fast}
-run=(openroad -exit -no_init scripts/views_read_back.tcl)
+# The physical steps need OpenROAD's database; the timing steps read
+# netlists, which OpenSTA does without a technology.
+openroad_run=(openroad -exit -no_init scripts/views_read_back.tcl)
+sta_run=(sta -no_splash -exit scripts/views_read_back.tcl)
 
 mkdir -p "$out"
 failed=0
@@ -27,12 +30,17 @@ failed=0
 step() {
     local name=$1 log=$2
     shift 2
-    if ! env VIEWS_STEP="$name" VIEWS_DIR="$views" READ_BACK_DIR="$out" "$@" "${run[@]}" > "$out/$log" 2>&1; then
-        grep "^FAIL" "$out/$log" || echo "FAIL views_read_back: step $name stopped without a verdict (see $out/$log)"
+    local run=("${openroad_run[@]}")
+    if [ "$name" = flat ] || [ "$name" = model ]; then run=("${sta_run[@]}"); fi
+    local status=0
+    env VIEWS_STEP="$name" VIEWS_DIR="$views" READ_BACK_DIR="$out" "$@" "${run[@]}" > "$out/$log" 2>&1 || status=1
+    grep -E "^(PASS|FAIL|views_read_back)" "$out/$log"
+    if [ $status -ne 0 ]; then
+        grep -q "^FAIL" "$out/$log" || echo "FAIL views_read_back: step $name stopped without a verdict (see $out/$log)"
         failed=1
         return 1
     fi
-    grep -E "^(PASS|views_read_back)" "$out/$log"
+    grep -q "^PASS\|written" "$out/$log" || { echo "FAIL views_read_back: step $name gave no verdict (see $out/$log)"; failed=1; return 1; }
 }
 
 step pins pins.log READ_BACK_ODB="$database" && step lef lef.log

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 # usage: VIEWS_STEP=STEP VIEWS_DIR=DIR READ_BACK_DIR=OUT [more] openroad -exit -no_init scripts/views_read_back.tcl
+#        (steps pins and lef), or sta -no_splash -exit scripts/views_read_back.tcl (flat, model)
 #
 #   pins    READ_BACK_ODB=final.odb: the layout's pins and outline, into OUT/pins_layout.txt
 #   lef     a fresh database with the kit's technology LEF and the block's
@@ -19,8 +20,9 @@
 # The functional SDC gives each port delay against a register near the
 # block's mean clock arrival (a reference pin). The top of the model step
 # has no such register, so its port delays are moved by that register's
-# arrival in the flat step: late for setup at an input and hold at an
-# output, early for the other two, as OpenSTA takes them.
+# arrival in the flat step: the late arrival for setup and the early one
+# for hold, at inputs and outputs alike, as OpenSTA's path reports of the
+# flat netlist show them.
 
 set step    $::env(VIEWS_STEP)
 set out     $::env(READ_BACK_DIR)
@@ -220,10 +222,11 @@ if {$step eq "flat"} {
     }
     read_verilog [need $views/$design.v]
     link_design $design
+    read_spef [need $views/${design}_$corner.spef]
     set ::clock_tree_built 1
     read_sdc constraints/func.sdc
     set_propagated_clock [all_clocks]
-    read_spef [need $views/${design}_$corner.spef]
+    sta::worst_slack -max
 
     # the reference pins that the SDC chose, with their early and late
     # arrival of the rising clock edge
@@ -263,19 +266,28 @@ read_liberty [need $liberty]
 # The top repeats the netlist's port declarations and passes each port to
 # the block.
 set stream [open [need $views/$design.v]]
-set text [read $stream]
-close $stream
-if {![regexp "module $design\\s*\\((\[^)\]*)\\);(.*?)\\mendmodule" $text -> port_list body]} {
-    fail "no module $design in $views/$design.v"
-}
-set names [lmap name [split $port_list ,] { string trim $name }]
+set header ""
 set declarations {}
-foreach line [split $body ";"] {
+set in_header 0
+while {[gets $stream line] >= 0} {
+    if {!$in_header && [regexp "^\\s*module\\s+$design\\s*\\(" $line]} { set in_header 1 }
+    if {$in_header == 1} {
+        append header " $line"
+        if {[string first ");" $line] >= 0} { set in_header 2 }
+        continue
+    }
+    if {$in_header != 2} continue
     set line [string trim $line]
-    if {[regexp {^(input|output|inout)\s+(\[\d+:\d+\]\s*)?([A-Za-z_][A-Za-z0-9_]*)$} $line -> kind range name]} {
+    if {$line eq ""} continue
+    if {[regexp {^(input|output|inout)\s+(\[\d+:\d+\]\s*)?([A-Za-z_][A-Za-z0-9_]*);$} $line -> kind range name]} {
         lappend declarations "  $kind $range$name;"
+    } else {
+        break
     }
 }
+close $stream
+if {![regexp {\((.*)\);} $header -> port_list]} { fail "no module $design in $views/$design.v" }
+set names [lmap name [split $port_list ,] { string trim $name }]
 if {[llength $declarations] != [llength $names]} {
     fail "[llength $names] ports but [llength $declarations] declarations in $views/$design.v"
 }
@@ -320,7 +332,7 @@ proc shifted_delay {command args} {
     if {$command eq "set_input_delay"} {
         set value [expr {$value + ($side eq "max" ? $::reference_late($clock) : $::reference_early($clock))}]
     } else {
-        set value [expr {$value - ($side eq "max" ? $::reference_early($clock) : $::reference_late($clock))}]
+        set value [expr {$value - ($side eq "max" ? $::reference_late($clock) : $::reference_early($clock))}]
     }
     ::view_$command {*}[lreplace $args end-1 end-1 $value]
 }
@@ -338,46 +350,60 @@ write_port_slacks $out/ports_model_$corner.txt
 
 set flat  [read_port_slacks [need $out/ports_flat_$corner.txt]]
 set model [read_port_slacks $out/ports_model_$corner.txt]
+
+# The SDC bounds the raw resets' wires with set_max_delay
+# -ignore_clock_latency, which a model that holds the clock tree inside its
+# arcs cannot express; they are listed, not compared.
+set not_comparable {core_rst_n cfg_rst_n}
+
 set failed 0
 set compared 0
-set worst_difference 0.0
+set spread [dict create]
 foreach port [dict keys $flat] {
     if {![dict exists $model $port]} {
         puts "FAIL views_read_back: $port is not a port of the model"
         set failed 1
         continue
     }
+    set direction [lindex [dict get $flat $port] 0]
     foreach index {1 2} check {setup hold} {
         set a [lindex [dict get $flat $port] $index]
         set b [lindex [dict get $model $port] $index]
         if {$a eq "none" && $b eq "none"} continue
+        if {$port in $not_comparable} {
+            puts [format "views_read_back %s: %s at %s not compared (set_max_delay -ignore_clock_latency): %s ns flat, %s ns on the model" \
+                $corner $check $port $a $b]
+            continue
+        }
         if {$a eq "none" || $b eq "none"} {
             puts "FAIL views_read_back: $check at $port is $a flat and $b on the model"
             set failed 1
             continue
         }
         incr compared
-        set difference [expr {abs($a - $b)}]
-        set worst_difference [expr {max($worst_difference, $difference)}]
-        if {$difference > $tolerance} {
-            puts [format "FAIL views_read_back: %s at %s at %s is %.4f ns flat and %.4f ns on the model" $check $port $corner $a $b]
-            set failed 1
+        set difference [expr {$b - $a}]
+        set key "$direction $check"
+        if {![dict exists $spread $key]} {
+            dict set spread $key [list $difference $port $difference $port 0]
         }
+        lassign [dict get $spread $key] low low_port high high_port count
+        if {$difference < $low} { set low $difference; set low_port $port }
+        if {$difference > $high} { set high $difference; set high_port $port }
+        dict set spread $key [list $low $low_port $high $high_port [incr count]]
+        if {abs($difference) > $tolerance} { set failed 1 }
     }
 }
 if {!$compared} { fail "no port slack to compare at $corner" }
-foreach check {setup hold} index {1 2} {
-    foreach which {flat model} {
-        set worst($which,$check) none
-        dict for {port values} [set $which] {
-            set value [lindex $values $index]
-            if {$value eq "none"} continue
-            if {$worst($which,$check) eq "none" || $value < $worst($which,$check)} { set worst($which,$check) $value }
-        }
-    }
-    puts [format "views_read_back %s worst port %s slack: flat %s ns, model %s ns" $corner $check \
-        $worst(flat,$check) $worst(model,$check)]
+
+# model minus flat, by direction and check; positive is a model more
+# optimistic than the netlist
+dict for {key values} $spread {
+    lassign $values low low_port high high_port count
+    puts [format "views_read_back %s %-13s %3d ports, model minus flat %+.4f (%s) to %+.4f ns (%s)" \
+        $corner $key $count $low $low_port $high $high_port]
 }
-if {$failed} { exit 1 }
-puts [format "PASS views_read_back model %s: %d port slacks within %.3f ns of the flat netlist (largest difference %.4f ns)" \
-    $corner $compared $tolerance $worst_difference]
+if {$failed} {
+    puts [format "FAIL views_read_back model %s: port slacks of the model differ from the flat netlist's by more than %.3f ns" $corner $tolerance]
+    exit 1
+}
+puts [format "PASS views_read_back model %s: %d port slacks within %.3f ns of the flat netlist" $corner $compared $tolerance]
