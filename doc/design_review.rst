@@ -141,3 +141,20 @@ otherwise.
      - Row 0 of both exposures carries the frame start bit, and only the long
        row 0 loads the active copy (specification, section 4.3).
      - ``test=regs`` (commit between long and short row 0 at skew 3)
+
+2 Covering runs on the final netlist
+====================================
+
+Every bench run named above is one of the twelve runs of design.json. The
+sign-off's gate-level check runs all twelve on the synthesized and on the
+final netlist, each with four fills of the registers' unknown start values
+(all ones and three seeds). In run 18 S (``make signoff`` of commit
+af95e78) all 48 runs passed on run 18's final netlist, among them
+``test=stress``, ``backpressure``, ``workload``, ``regs``, ``errors``,
+``resets``, ``rows``, ``skew``, ``edges``, ``idle``, ``crop`` and
+``vectors``. R8 is covered by the floorplan check, which passed in ``make
+test``. S3's chain shift is the project's own simulation (``make
+check-scan-shift``), which passed on the scan-stitched netlist of the same
+flow in ``make test``; its timing in both modes and R2's port budgets are
+checked by the whole sign-off run (run 18 S: hold met in both modes, setup
+open at -0.031 ns in func on two internal endpoints, port skew met).

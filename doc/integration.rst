@@ -13,8 +13,9 @@ whinchat_hdr is one hardened block, instantiated once per camera. Its ports
 are those of the interface specification, section 1, and its hand-off views
 are the GDS, the LEF abstract, Liberty views at the slow, typical and fast
 corners, the netlist, SPEF at each corner and the functional SDC as read at
-the slow corner (``make views``, listed in the physical design document,
-section 12). The scan shift constraints are ``constraints/shift.sdc``.
+the slow corner (``make views``; section 10 below lists each view with its
+corner and what it was checked against). The scan shift constraints are
+``constraints/shift.sdc``. Section 11 lists what is still open.
 
 2 Clocks
 ========
@@ -29,7 +30,8 @@ the block's constraints as extra uncertainty between the two clocks.
 Both clock pins are on Metal2 at the middle of the north edge, core_clk at
 x = 1,897.44 um and cfg_clk 4.8 um east of it, so that the chip can route
 both from one point with matched wires. Inside the block each clock reaches
-its registers through about 4.2 ns of tree at the slow corner, and the two
+its registers through about 3.1 ns of tree at the slow corner on the
+extracted layout (3.3 ns on the tree stage's estimate, run 18), and the two
 trees are balanced to each other (physical design document, section 10).
 
 In scan shift both ports carry the 40 ns test clock with the same 0.1 ns skew
@@ -109,7 +111,29 @@ limit of the specification (3% of the supply on each rail) is the block's own
 share. It is measured with sources at the crossings of such straps with the
 TopMetal1 pins of the same net, with VDD straps at y = 50 um and VSS straps at
 y = 100 um from the block's south edge, each repeated every 100 um. The drop
-in the chip's grid above those crossings comes on top of it.
+in the chip's grid above those crossings comes on top of it. With those
+feed points the block drops 0.56 mV on VDD and 0.58 mV on VSS at worst
+(0.05% of 1.2 V, run 18 S), under 2% of its 3% share.
+
+Power at the typical corner on the routed, extracted layout, each over 12
+line times of the testbench's own runs (full load: run ``workload``; idle:
+run ``idle``, clock running and no pixels; 960-pixel lines at full line
+timing: run ``crop``), with activity annotated on every pin
+(``scripts/power_ratio.sh``, run 18's final layout):
+
+==================  =========  =========  =========  =========  ==========  ======
+Load                Clock      Registers  Logic      Leakage    Std cells   SRAMs
+                    (mW)       (mW)       (mW)       (mW)       (mW)        (mW)
+==================  =========  =========  =========  =========  ==========  ======
+Full load           4.600      5.492      1.350      0.014      11.402      0.698
+Idle                0.884      0.069      0.270      0.014      1.238       0.002
+960-pixel lines     2.770      2.915      0.890      0.014      6.589       0.271
+==================  =========  =========  =========  =========  ==========  ======
+
+Idle is 10.9% and 960-pixel lines 57.8% of full load in standard-cell
+power, against the specification's 15% and 62%. Clock is the dynamic power
+of the clock network (tree buffers and clock gates), registers and logic
+that of the flops and of the other cells; the SRAMs are not in the ratios.
 
 
 8 Scan and test
@@ -134,3 +158,69 @@ of the registers by at least 0.8 ns at the slow corner and 0.45 ns at the
 fast one, so that the macros' input hold is met by the clock (physical
 design document, section 10.3). The macros' Liberty views cover the slow,
 typical and fast corners, and their layouts enter the GDS from the kit.
+
+10 Views
+========
+
+``make views`` writes the views from the final database; ``make
+check-views`` reads them back as a user would (``scripts/views_read_back.sh``).
+Each timing view is written in an OpenROAD session that holds its corner
+alone, without the constraints' input driving cell.
+
+========================  ========  =====================================================
+View                      Corner    Checked against
+========================  ========  =====================================================
+whinchat_hdr.gds          -         the kit's DRC decks and LVS in the whole sign-off run
+whinchat_hdr.lef          -         read into a fresh OpenROAD database with the kit's
+                                    technology LEF: outline, every pin shape equal to the
+                                    layout's, VDD and VSS on TopMetal1 only, obstructions
+                                    on Metal1 to Metal5 (and TopMetal1)
+whinchat_hdr.v            -         the sign-off's equivalence and gate-level bench runs
+                                    use the same final netlist
+whinchat_hdr_CORNER.lib   slow,     each in a one-instance top in OpenSTA, against the
+                          typ,      netlist with the cells' Liberty and the same corner's
+                          fast      SPEF: every port's setup and hold slack
+whinchat_hdr_CORNER.spef  slow,     the flow's extraction with the kit's rules, scaled
+                          typ,      1.12, 1.00 and 0.88 in capacitance as the sign-off
+                          fast      scales its own
+whinchat_hdr.sdc          slow      the functional SDC as the slow session read it
+========================  ========  =====================================================
+
+The LEF abstract read back clean on run 18's final layout (3,794.88 x
+948.78 um, 601 pin shapes of 303 pins). The Liberty views do not reproduce
+the netlist's port slack. On run 18's views, with the port delays moved by
+the arrival of the register that the SDC references, the model's slack
+exceeds the netlist's as below (ns, model minus netlist; positive is
+optimistic):
+
+==========  =================  =================  =================  =================
+Corner      Input setup        Input hold         Output setup       Output hold
+==========  =================  =================  =================  =================
+slow        +0.067 to +0.216   +0.232 to +0.274   +0.106 to +0.108   -0.033 to -0.011
+typ         +0.043 to +0.133   +0.146 to +0.169   +0.065 to +0.066   -0.010 to +0.007
+fast        +0.031 to +0.090   +0.096 to +0.110   +0.039 to +0.040   +0.003 to +0.016
+==========  =================  =================  =================  =================
+
+The excess grows with the corner's delays, which points at the 5% timing
+derate: the models' check arcs carry none of it, and the top's derate
+applies to their delay arcs only. Until the views carry it, the chip should
+time the block's ports flat (netlist and SPEF views) or keep 0.3 ns of
+margin at the block's inputs and 0.11 ns at its outputs at the slow corner.
+The raw resets are not compared: their wires are bounded by set_max_delay
+-ignore_clock_latency, which a model with the tree inside its arcs cannot
+express.
+
+11 Open items
+=============
+
+What the chip must know of the block's open items (each also in
+``signoff/pending`` or the README):
+
+- The Liberty views are optimistic at the ports by up to 0.27 ns at the
+  slow corner (section 10).
+- The block's own clock-tree limits (register skew 0.30 ns, cfg_clk within
+  0.10 ns of core_clk) hold on placement parasitics at the tree stage but
+  not on the extracted layout, where the leaf nets' mean arrivals span 2.91
+  to 3.33 ns at the slow corner (run 18). The sign-off's own clock checks
+  (port skew within 0.5 ns of the mean, clock slew at registers) pass.
+

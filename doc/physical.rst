@@ -495,9 +495,17 @@ real slew, capacitance and fanout violations, with no margin. The resizer
 does not buffer a macro output, so an SRAM read data pin over its load limit
 gets an sg13g2_buf_4 beside it. Setup is repaired with 0.10 ns of margin and
 hold with 0.05 ns. A net that the resizer touches loses its extracted
-parasitics and is timed without wire load until the next extraction, which
-hid 1 ns on one new buffer in run E, so the setup margin is wider here than
-in earlier stages. Earlier hold repair put several delay cells in series on
+parasitics. Up to commit af95e78 such nets were timed without wire load,
+which hid 1 ns on one new buffer in run E, and in run 18 let design repair
+put an sg13g2_buf_1 on eight loads (0.93 ns of slew), so that the round
+read -0.495 ns on its extraction and was dropped. The stage now sets
+placement estimates as the source for changed nets before it reads the
+extraction over every net, so a new or resized net is timed on its Steiner
+tree until the round is extracted; on run 18's layout one such round took
+the judgement from -0.197 to +0.042 ns (runs/15_clean_checkout.rst).
+Estimates from global routes were tried first and stopped a second round,
+because the stored guides miss what antenna repair and the round before
+changed. The setup margin stays wider here than in earlier stages. Earlier hold repair put several delay cells in series on
 the shared tail of the output FIFO's write-data mux, where one would serve,
 so a delay cell on a failing setup path is removed when the hold slack
 through it exceeds its own slow-corner delay by 0.05 ns, and setup and hold
@@ -519,7 +527,8 @@ The stage therefore judges each round on its own extraction
 While either fails, a round repairs, reroutes the touched nets, and is
 extracted and timed afresh. A round is kept only when the sum of the
 negative worst setup and hold slacks rises by more than 5 ps, and the first
-round that gains nothing ends the stage with the best layout so far. Up to
+round that gains nothing ends the stage with the best layout so far, as
+does a round that stops with an error, which ``eco.rpt`` then names. Up to
 three rounds are run, and ``eco.rpt`` lists each round's figures.
 
 12 Hand-off views
@@ -550,37 +559,39 @@ model would be counted into every input arc.
 13 Results
 ==========
 
-The stages give the figures below for run 08, the frozen RTL built from a
-clean synthesis. Slack is at the slow corner for setup and over both corners
-for hold, with 5% OCV and the uncertainties of section 7, on the flow's
-constraints. Up to global routing the wires are estimated. The sign-off
-column gives the sign-off command's figures on the extracted final layout,
-after the first ECO round.
+The stages give the figures below for run 18, ``make signoff`` from a clean
+checkout of commit af95e78 (frozen RTL of b7f1a1a). Slack is at the slow
+corner for setup and over both corners for hold, with 5% OCV and the
+uncertainties of section 7, on the flow's constraints. Up to global routing
+the wires are estimated; the detailed-route column is the ECO stage's
+judgement on the flow's own extraction. The sign-off column is the whole
+``signoff run`` of run 18's final layout (run 18 S), whose ECO round had
+been dropped.
 
 ===========================  ==========  ==========  ==========  ==========  ==========
 Figure                       Placement   Clock tree  Global      Detailed    Sign-off
                                                      route       route
 ===========================  ==========  ==========  ==========  ==========  ==========
-Setup WNS (ns)               +0.26       -2.02       -0.68       -1.14       -0.52
-Setup TNS (ns)               0.00        -63.85      -3.74       -18.91      -3.31
-Hold WNS (ns)                            +0.10       +0.12       -0.17       met
+Setup WNS (ns)               +0.46       met         +0.10       -0.197      -0.031
+Setup TNS (ns)               0.00        0.00        0.00        -0.919      -0.057
+Hold WNS (ns)                            met         +0.03       -0.017      met
 Routing overflow                                     0
-Router violations                                                0           0
-Antenna violations                                   0           0           0
-Cell area (um2)              966,334     1,124,978   1,168,281   1,169,678
+Router violations                                                0
+Cell area with SRAMs (um2)   1,823,360   1,870,305   1,872,904   1,872,985
 ===========================  ==========  ==========  ==========  ==========  ==========
 
-Placement timing is with ideal clocks. After the tree, the worst paths run
-into the SRAMs. The output FIFO SRAM holds its data inputs for about 1 ns
-after A_CLK at the slow corner, and its clock is moved 0.3 ns ahead of the
-registers for the read path, so hold repair pads the short paths from the
-burst slot registers. It put delay cells on the shared tail of the write
-data mux, where the long path from the spill register passes too. On the
-final layout that path misses setup by 0.52 ns, with four delay cells and a
-weak buffer from the first ECO round on it. core_clk reaches its registers
-3.4 ns after the port at the slow corner on the extracted layout, with
-gated branches spread over 1.2 ns, and cfg_clk 0.4 ns later, because the
-balance in the tree stage was made on estimated clock wires.
+The worst paths run from the write master's command queue head to the W
+data registers, through 31 cells and placement's buffers. The ECO stage of
+commit 5bc7ab1 estimates the nets that a round changes on placement (section
+11.1); on run 18's routed layout one round took the flow's judgement to
++0.042 ns of setup and +0.050 ns of hold. Run 19 is that commit from a
+clean checkout (runs/15_clean_checkout.rst).
+
+The tree stage's estimate and the extraction disagree on the clock: every
+leaf net's registers are clocked 0.04 to 0.29 ns earlier after extraction,
+so the registers' spread of 0.22 ns at the tree stage grows to about 0.42
+ns between leaf-net means. Port skew and clock slew pass in the sign-off;
+the project's own limit of 0.30 ns does not hold on the extracted layout.
 
 The floorplan check (``scripts/check_floorplan.tcl``, ``make
 check-floorplan``) holds the scan-stitched database to the outline,
@@ -588,3 +599,25 @@ utilization (52% within 2 points), halos and blockages, SRAM places and
 orientations, pin edges, routing and supply layers, and the scan chains:
 eight chains from scan_in to scan_out, every scan flop on one, lengths within
 8 flops of each other, and a lockup latch wherever a chain changes clock.
+
+14 Power
+========
+
+Run 18's final layout, extracted, at the typical corner, over 12 line
+times of the testbench's own runs (``scripts/power_ratio.sh``; the split
+is its ``power_split.txt``):
+
+==================  =========  =========  =========  =========  ==========  ======
+Load                Clock      Registers  Logic      Leakage    Std cells   SRAMs
+                    (mW)       (mW)       (mW)       (mW)       (mW)        (mW)
+==================  =========  =========  =========  =========  ==========  ======
+Full load           4.600      5.492      1.350      0.014      11.402      0.698
+Idle                0.884      0.069      0.270      0.014      1.238       0.002
+960-pixel lines     2.770      2.915      0.890      0.014      6.589       0.271
+==================  =========  =========  =========  =========  ==========  ======
+
+Idle is 10.9% of full load (limit 15%) and 960-pixel lines 57.8% (limit
+62%), in standard-cell power. At idle the ungated network still toggles:
+the H-tree, the taps' nets, the balance chains ahead of the unit gates and
+the gates' clock pins (section 10). Activity was annotated on all pins in
+each run.

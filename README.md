@@ -7,105 +7,84 @@ pixels, compands them to 12 bits with programmable knees, codes them as tiles
 of 32 pixels by one row pair (left prediction, Rice codes with an escape) and
 writes the tiles and a length record per row pair to a frame buffer over
 AXI4. It is hardened as one flat block, `whinchat_hdr`, in IHP SG13G2 at
-119.9 MHz, with six single-port SRAMs.
+119.9 MHz (core_clk 8.340 ns), with six single-port SRAMs.
 
 ![Routed layout of whinchat_hdr](runs/layout_final.png)
 
-The picture is the final GDS of run 13 (frozen RTL of commit b7f1a1a, flow
-of commit a52d4d4 with one ECO round): the four line-store SRAMs on the west
-half, the tile encoder's row SRAM north-east and the output FIFO SRAM
-south-east, with the logic in the channels between them. The block is routed
-and checked in full, but **not signed off**.
-
-## Targets and results
-
-The table gives each target of the specification against the latest
-measured figure, with the run behind it. Run 13 was built with the frozen
-RTL of commit b7f1a1a (synthesis of run 08) and the designed clock
-distribution of commit a52d4d4, and run 13 S is the whole `signoff run` on
-its final database, recorded in `runs/signoff.csv`. Runs 16 and 17 and the
-tree-stage trials t7 to t10 came later with the flow changes that run 13 S
-called for; none of them has had a whole sign-off yet. The run records are in
-`runs/`.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; setup and clock slew at registers open, data slew at two pins failed (all three now in `signoff/pending`) | run 13 S |
-| Setup at the slow corner, func | >= 0 ns at 8.340 ns | -0.604 ns, TNS -0.90 ns, 4 endpoints (enable of a unit clock gate); +0.061 ns in run 16 S | run 13 S; run 16 S |
-| Hold, recovery, removal, both modes, slow and fast | >= 0 ns | met (+0.052 ns); run 16 S -0.203 ns at the slow corner on 12 scan paths, its ECO round having been dropped | run 13 S; run 16 S |
-| Port skew | within 0.5 ns of the mean at port registers | met | run 13 S |
-| Clock slew at registers | 150 ps at the typical corner | 400 ps on 281 of 9,327 pins: **missed** (run 16 S 572 ps); no pin over 200 ps at the slow corner in trial t10 (placement parasitics) | run 13 S; t10 |
-| Slew, capacitance, fanout, port buffers | within the limits | 2 pins at 2.513 ns against 2.507 ns: **missed**; capacitance, fanout and port buffers pass | run 13 S |
-| DRC (kit decks) | clean | pass | run 13 S |
-| LVS | clean | clean (SRAMs as black boxes) | run 13 S |
-| Antennas, routing | none | none | run 13 S |
-| Static IR drop | <= 3% per rail | 0.049% (0.59 mV) on VDD, 0.053% on VSS | run 13 S |
-| Power at full load | for the record | 11.49 mW at typical (sign-off workload window) | run 13 S |
-| Current density | within the technology LEF's DCCURRENTDENSITY | 22.9% of the limit at worst (own check) | run 08 layout |
-| Idle power | <= 15% of full load | 9.4% (1.03 of 10.90 mW standard-cell power, extracted, typical) | own check, run 13 |
-| 960-pixel-line power | <= 62% of full load | 57.0% (6.21 of 10.90 mW) | own check, run 13 |
-| Flops behind clock gates | >= 90% | 99.84% | own check, synthesized netlist |
-| Operand isolation | no operand toggles while a lane is empty | 0 changes | own check, RTL |
-| Clock skew and insertion (own limits) | 0.30 ns, cfg_clk within 0.10 ns of core_clk | extracted: 0.888 ns and -0.303 ns (run 13), 0.688 ns and -0.186 ns (run 16): **missed**; 0.219 ns and +0.010 ns at the tree stage of t10 | own check |
-| Throughput | merge_rate_pct 100 | 100 | run 13 S (bench workload) |
-| Bench runs, gate-level runs | all pass | every run passes on RTL, the synthesized and the final netlist | run 13 S |
-| Equivalence, RTL against netlist | pass | pass | run 13 S |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | run 13 S |
-| Line and branch coverage | 90% | 100%, 100% | run 13 S |
-| Cells | at most 60,000, planned about 38,000 without buffers and ties and about 50,000 with them | 49,895 synthesized, 38,138 without buffers and ties, KNEES 8 | run 08 |
-| Outline | 4:1 rectangle, fixed at RTL freeze | 3,794.88 x 948.78 um die, 3,759.36 x 910.98 um core | run 13 |
-| Core utilization | 52% at the start | 51.7% at floorplan | run 13 |
-| Scan | 8 chains of about equal length, each shifting end to end | 8 chains of 1,165 to 1,166 flops, one lockup latch (floorplan check); the shift simulation last ran on run 08's netlist | run 13; run 08 |
+The picture is the final GDS of run 18: the four line-store SRAMs on the
+west half, the tile encoder's row SRAM north-east and the output FIFO SRAM
+south-east, with the logic in the channels between them.
 
 ## Status
 
-The RTL is frozen at commit b7f1a1a, and with it the outline: die
-3,794.88 x 948.78 um, core 3,759.36 x 910.98 um, 51.8% core utilization at
-floorplan (specification, section 14). The block is **not signed off**.
-Every item that the sign-off command or the project's own checks still fail
-stands in `signoff/pending` with its figure and cause.
+**Not signed off.** Run 18, `make signoff` from a clean checkout of commit
+af95e78, ended with one sign-off miss: setup -0.031 ns on two endpoints at
+the slow corner (run 18 S). Commit 5bc7ab1 changes only the ECO stage,
+whose round took the same layout to +0.042 ns of setup and +0.050 ns of
+hold on the flow's own extraction; its clean-checkout `make signoff` is run
+19, in progress when this was written. Nothing else of the sign-off failed
+in run 18 S apart from two pending rows that no longer had anything under
+them (removed since).
 
-Closed: the specification, interface, verification and review documents;
-the reference model and its vectors; the frozen full-size RTL; the
-self-checking testbench with every run passing on RTL and on both netlists,
-coverage and the mutant bars met; constraints for the func and shift modes;
-the flow from synthesis through scan, the designed clock distribution,
-routing, ECO rounds judged on their own extraction and the GDS; the hand-off
-views (`make views`); and the idle and 960-pixel power targets on a routed,
-extracted layout (run 13).
+Closed: the specification and its documents; the frozen RTL (b7f1a1a) and
+outline; the bench with every run passing on RTL, the synthesized and the
+final netlist; coverage and mutant bars; constraints for the func and shift
+modes; the flow from synthesis to GDS with a designed clock distribution;
+clock slew, port skew, electrical limits, DRC of run 13 S, LVS, antennas and
+IR drop in the sign-off; idle and 960-pixel power on the extracted layout;
+the hand-off views and their read-back.
 
-The clock distribution is designed (physical design document, section 10):
-both clock pins side by side at the middle of the north edge, an H-tree trunk
-to four taps, one leaf tree per clock gate, balance delay below the gates
-and ahead of the unit gates, and SRAM clocks set ahead of the registers at
-both corners so that the macros' input hold needs no delay cells. Against
-run 08 it took full-load power from 17.5 to 10.9 mW and idle from 3.40 to
-1.03 mW, the tree stage's hold cells from 3,230 to 484 (t10) and the port
-skew miss away.
+Open, each with its figure and cause in `signoff/pending` or below:
 
-Open, each in `signoff/pending` with its figure and cause:
+- setup at the slow corner in the sign-off (run 18 S -0.031 ns; run 19
+  carries the ECO that met it on the flow's extraction);
+- the project's own clock-tree limits on the extracted layout: leaf-net mean
+  arrivals span 2.91 to 3.33 ns at the slow corner (limit 0.30 ns), because
+  the tree stage balances on placement estimates that read every leaf 0.04
+  to 0.29 ns late (run 18, `flow/clock_correlation.tcl`);
+- the Liberty views are optimistic at the ports by up to 0.27 ns at the slow
+  corner against the netlist with its SPEF (`make check-views`); the
+  integration notes, section 10, give the margin to keep or time the ports
+  flat;
+- the DRC of runs 18 and 19 was still running when this was written; run 13
+  S is the last layout with a finished DRC (clean).
 
-- setup -0.604 ns at a unit clock gate's enable (run 13 S). Run 16 puts a
-  unit gate's common balance ahead of it and meets setup in sign-off timing
-  (+0.061 ns, run 16 S), but misses hold by 0.203 ns at the slow corner on
-  scan paths, because its ECO round made setup worse and was dropped and the
-  stage then judged hold at the fast corner only (it now judges both);
-- clock slew at registers (run 13 S), which the tree stage of trial t10
-  removes on placement parasitics (run 17 carries it, not yet signed off);
-- data slew 2.513 ns at two pins (run 13 S), which the flow's 0.75 ns slew
-  target now repairs;
-- the project's own clock skew and cfg_clk offset on the extracted layout
-  (0.688 and -0.186 ns in run 16), which are met on placement parasitics but
-  not after extraction. The clock tree's estimate is off by -0.25 to
-  +0.34 ns per unit against the extraction.
+## Targets and results
 
-`make signoff` has not run end to end from a clean checkout. The next work
-is a whole sign-off of the current flow (run 17 or a clean rebuild), clock
-balance that holds after extraction, and the hand-off of release 1.0.
+Figures from run 18 (clean checkout of af95e78) and its whole sign-off run
+18 S, recorded in `runs/signoff.csv`, unless a row names another run. The
+run records are in `runs/`.
 
-The block is one flat level with no hardened partition inside it, so
-sign-off times the whole design at once and no flat-timing script across a
-hierarchy is needed.
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | not reached: setup open (see Status) | run 18 S |
+| Setup at the slow corner, func | >= 0 ns at 8.340 ns | -0.031 ns on 2 of 19,298 endpoints (TNS -0.057 ns); +0.042 ns on the flow's extraction after the ECO of 5bc7ab1 | run 18 S; ECO trial E2 |
+| Hold, both modes, every corner | >= 0 ns | met | run 18 S |
+| Port skew | within 0.5 ns of the mean at port registers | met | run 18 S |
+| Clock slew at registers | 150 ps at the typical corner | met | run 18 S |
+| Slew, capacitance, fanout, port buffers | within the limits | met | run 18 S |
+| DRC (kit decks) | clean | clean on run 13 S; run 18 S still running | run 13 S |
+| LVS | clean | clean (SRAMs as black boxes) | run 18 S |
+| Antennas, routing | none | none | run 18 S |
+| Static IR drop | <= 3% per rail | 0.05% (0.56 mV VDD, 0.58 mV VSS) | run 18 S |
+| Full-load power | for the record | 11.40 mW standard cells and 0.70 mW SRAMs at typical: clock 4.60, registers 5.49, logic 1.35, leakage 0.01 mW | own check, run 18 |
+| Idle power | <= 15% of full load | 10.9% (1.24 of 11.40 mW) | own check, run 18 |
+| 960-pixel-line power | <= 62% of full load | 57.8% (6.59 of 11.40 mW) | own check, run 18 |
+| Flops behind clock gates | >= 90% | 99.84% | own check, synthesized netlist |
+| Operand isolation | no operand toggles while a lane is empty | 0 changes | own check, RTL |
+| Clock skew and insertion (own limits) | 0.30 ns; cfg_clk within 0.10 ns of core_clk | 0.22 ns and -0.04 ns at the tree stage; leaf-net means 2.91 to 3.33 ns extracted: **missed** | run 18 |
+| Throughput | merge_rate_pct 100 | 100 | run 18 S |
+| Bench runs, gate-level runs | all pass | 12 runs pass on RTL; 48 runs (12, four X-fills) on each netlist | run 18 S |
+| Equivalence, RTL against netlist | pass | pass | run 18 S |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | run 18 S |
+| Line and branch coverage | 90% | 100%, 100% (3 of 585 points excluded with reason) | run 18 S |
+| Cells | at most 60,000 | 49,889 synthesized; about 38,100 without buffers and ties at KNEES 8, against the specification's planned 30,000 (per-unit table in the specification, section 13) | run 18 |
+| Outline | 4:1 rectangle, fixed at RTL freeze | 3,794.88 x 948.78 um die, 3,759.36 x 910.98 um core | run 18 |
+| Core utilization | 52% at the start | 53% after placement, 55% final (cells with SRAMs) | run 18 |
+| Scan | 8 chains of about equal length, each shifting end to end | 8 chains of 1,165 to 1,166 flops, one lockup latch; every chain shifts end to end in simulation | `make test`, 2026-12-21 |
+
+The sign-off command reads the worst path 0.17 ns better than the flow's
+own extraction does, so the flow's judgement is the pessimistic one.
 
 ## Tools
 
