@@ -127,6 +127,9 @@ power_ratio         ``scripts/power_ratio.sh``       idle 15% and 960-pixel line
                                                      of full load, 12-line windows
 current_density     ``scripts/current_density.tcl``  DCCURRENTDENSITY of the technology  currents over the limit
                                                      LEF on the IR run's currents
+views_read_back     ``scripts/views_read_back.sh``   LEF abstract against the layout;    the fast Liberty view
+                                                     each Liberty view's port slack      read as the slow one
+                                                     against the netlist, 5 ps
 ==================  ===============================  ==================================  ==========================
 
 On a routed layout the clock-tree and power checks read the SPEF that

@@ -117,3 +117,11 @@ overflow (25.7% of the resource), setup at 0.00 ns and hold at +0.03 ns
 after repair, and a cell area of 1,879,428 um2 with the SRAMs. Its detailed
 route was restarted once with 14 threads instead of 4 to finish within the
 session.
+
+Detailed routing ended with no violation. The ECO stage's judgement of the
+routed layout on its own extraction read -0.592 ns of setup, from the write
+master's command queue head to ``m_axi_wdata[41]`` through placement's
+sg13g2_buf_1 and buf_2 buffers on long logic, and -0.046 ns of hold. Its
+first ECO round was running when the machine was replaced, and neither the
+round nor the build folder survived. Run 18 (``15_clean_checkout.rst``)
+rebuilt the same flow from a clean checkout.

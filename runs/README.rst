@@ -246,6 +246,45 @@ predates the LINE_BEATS clamp of b7f1a1a.
      - 0
      - -
      - -
+   * - 17
+     - b7f1a1a
+     - detailed route (0 violations), own extraction; its ECO round was lost
+       with the machine
+     - -0.592
+     - -
+     - -0.046
+     - 0
+     - 0 (router)
+     - 1,879,428 (with SRAMs)
+   * - 18
+     - b7f1a1a
+     - ``make signoff`` from a clean checkout of af95e78: detailed route,
+       own extraction (its ECO round read -0.495 ns and was dropped)
+     - -0.197
+     - -0.919
+     - -0.017
+     - 0
+     - 0 (router)
+     - 1,872,985 (with SRAMs)
+   * - 18 S
+     - b7f1a1a
+     - whole sign-off of run 18 (see its record for the verdict)
+     - -0.031
+     - -0.057
+     - met
+     - 0
+     - see record
+     - -
+   * - E2
+     - b7f1a1a
+     - ECO trial on run 18's routed layout, placement estimates for changed
+       nets, one round, own extraction
+     - +0.042
+     - 0
+     - +0.050
+     - -
+     - 0 (router)
+     - -
 
 2 Records
 =========
@@ -266,3 +305,5 @@ Each run that decided something has a short record beside this file:
 - ``12_designed_tree.rst``: the designed clock distribution, rebuilt from the floorplan;
 - ``13_both_corner_lead.rst``: SRAM lead at both corners, routed, ECO and whole sign-off;
 - ``14_unit_gate_timing.rst``: runs 14 to 16, unit gate timing and the balance rounds.
+- ``15_clean_checkout.rst``: runs 18 and 19, ``make signoff`` from clean
+  checkouts, the ECO trials E1 to E3 and the clock-arrival correlation.
