@@ -286,6 +286,13 @@ predates the LINE_BEATS clamp of b7f1a1a.
      - 0 (router)
      - -
 
+``signoff.csv`` is written by ``signoff run --record``; the sign-off's
+record check holds each whole run's main figures to it within 2%. It now
+holds the figures of a partial sign-off run (timing, power, bench, routing
+and size checks, ``--only`` without the decks) on the final layout of ECO
+trial E2, which ``make signoff`` of commit 5bc7ab1 and later rebuilds with
+the same ECO stage.
+
 2 Records
 =========
 

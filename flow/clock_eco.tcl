@@ -1,0 +1,288 @@
+# ------------------------------------------------------------------
+# clock_eco.tcl: clock balance on the extracted routed layout
+# ------------------------------------------------------------------
+
+# usage: CLOCK_ECO_LAYOUT=DB CLOCK_ECO_PARASITICS=DIR CLOCK_ECO_DIR=OUT
+#        [CLOCK_ECO_WINDOW=0.27] openroad -exit -no_init flow/clock_eco.tcl
+#
+# A trial stage, not yet part of make's flow. The tree stage balances the
+# registers on placement estimates, which read every leaf net 0.04 to
+# 0.29 ns late against the extraction, unevenly (run 18), so the core_clk
+# registers spread over 0.45 ns after extraction against the project's
+# 0.30 ns. This stage reads each core_clk register's late arrival at the
+# slow corner from the extraction, as the project's clock-tree check does,
+# and moves the tails into a window:
+#
+#   1. a unit whose registers all lie late loses balance stages ahead of
+#      its unit gate, as many as bring its latest register down to the
+#      latest register of any other unit;
+#   2. a leaf net whose earliest register lies before the window gets
+#      sg13g2_buf_2 stages ahead of its driver, as many as its latest
+#      register allows.
+#
+# Stage delays are measured on the extraction. The changed nets are
+# routed again, as in the ECO stage (flow/eco.tcl), and the layout is
+# written to OUT/5_clock_eco.odb, to be extracted and timed afresh.
+
+set ::clock_tree_built 1
+source flow/setup.tcl
+open_stage $::env(CLOCK_ECO_LAYOUT)
+set_propagated_clock [all_clocks]
+
+set block   [ord::get_db_block]
+set out     $::env(CLOCK_ECO_DIR)
+set window  [expr {[info exists ::env(CLOCK_ECO_WINDOW)] ? $::env(CLOCK_ECO_WINDOW) : 0.27}]
+set report  [open $out/clock_eco.rpt w]
+
+proc note {label value} {
+    puts $::report [format "%-48s %s" $label $value]
+    flush $::report
+}
+
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+estimate_parasitics -placement
+read_spef -corner slow $::env(CLOCK_ECO_PARASITICS)/slow.spef
+read_spef -corner fast $::env(CLOCK_ECO_PARASITICS)/fast.spef
+
+# ------------------------------------------------------------------
+# Helpers
+# ------------------------------------------------------------------
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    return [list [micron $x] [micron $y]]
+}
+
+proc is_register {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_*df* $master] || [string match sg13g2_dll* $master]}]
+}
+
+# late arrival of the rising clock at each core_clk register clock pin,
+# slow corner, as scripts/clock_tree.tcl reads it
+proc register_arrivals {} {
+    set found [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {![string match sg13g2_*df* $master] && ![string match sg13g2_dll* $master]} continue
+        set clocks [get_property $pin clocks]
+        if {[lsearch -exact [get_property $clocks full_name] core_clk] < 0} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} { error "clock_eco: no database pin for [get_full_name $pin]" }
+        dict set found $iterm [get_property $pin arrival_max_rise]
+    }
+    return $found
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+# ------------------------------------------------------------------
+# Measure
+# ------------------------------------------------------------------
+
+set arrivals [register_arrivals]
+set values [lsort -real [dict values $arrivals]]
+note "core_clk registers, slow, extracted" [format "%d, %.3f to %.3f ns" [llength $values] [lindex $values 0] [lindex $values end]]
+
+# delay of one balance stage (sg13g2_buf_2 driving one load), measured
+set stage_sum 0.0
+set stage_n 0
+foreach inst [$block getInsts] {
+    if {![string match clk_balance_* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_2"} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [loads_of $net]] != 1} continue
+    set delay [expr {[pin_arrival [$inst findITerm X]] - [pin_arrival [$inst findITerm A]]}]
+    set stage_sum [expr {$stage_sum + $delay}]
+    incr stage_n
+}
+if {!$stage_n} { error "clock_eco: no balance stage to measure" }
+set stage [expr {$stage_sum / $stage_n}]
+note "balance stage delay, slow, extracted" [format "%.3f ns (mean of %d)" $stage $stage_n]
+
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+
+# ------------------------------------------------------------------
+# 1. Late units lose balance stages ahead of their unit gate
+# ------------------------------------------------------------------
+
+set unit_latest [dict create]
+dict for {iterm arrival} $arrivals {
+    set unit [lindex [split [[$iterm getInst] getName] .] 0]
+    if {![dict exists $unit_latest $unit] || $arrival > [dict get $unit_latest $unit]} {
+        dict set unit_latest $unit $arrival
+    }
+}
+set ranked [lsort -real -decreasing -stride 2 -index 1 $unit_latest]
+lassign $ranked top_unit top_latest next_unit next_latest
+note "latest units" [format "%s %.3f ns, %s %.3f ns" $top_unit $top_latest $next_unit $next_latest]
+
+set removed 0
+set gate [$block findInst $top_unit.u_unit_gate.u_cell]
+if {$gate ne "NULL"} {
+    set lead [expr {$top_latest - $next_latest}]
+    set count [expr {int(floor($lead / $stage + 0.5))}]
+    set names {}
+    set iterm [$gate findITerm CLK]
+    while {[llength $names] < $count} {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![string match clk_balance_* [$inst getName]]} break
+        if {[llength [loads_of [$iterm getNet]]] != 1} break
+        lappend names [$inst getName]
+        set iterm [$inst findITerm A]
+    }
+    if {[llength $names]} {
+        remove_buffers {*}$names
+        set removed [llength $names]
+        # the net that now feeds the gate is routed again
+        set ::unit_gate_net [[$gate findITerm CLK] getNet]
+    }
+    note "balance stages removed ahead of $top_unit" [format "%d (unit %.3f ns later than the next)" $removed $lead]
+}
+
+set high [expr {$removed ? max($next_latest, $top_latest - $removed * $stage) : $top_latest}]
+set low  [expr {$high - $window}]
+note "window" [format "%.3f to %.3f ns" $low $high]
+
+# ------------------------------------------------------------------
+# 2. Early leaf nets get stages ahead of their driver
+# ------------------------------------------------------------------
+
+# earliest and latest register of each leaf net (the net at the clock pins)
+set leaf_low  [dict create]
+set leaf_high [dict create]
+dict for {iterm arrival} $arrivals {
+    if {$removed && [string match $top_unit.* [[$iterm getInst] getName]]} { set arrival [expr {$arrival - $removed * $stage}] }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {![dict exists $leaf_low $net] || $arrival < [dict get $leaf_low $net]} { dict set leaf_low $net $arrival }
+    if {![dict exists $leaf_high $net] || $arrival > [dict get $leaf_high $net]} { dict set leaf_high $net $arrival }
+}
+
+set added 0
+set nets_lengthened 0
+set too_wide 0
+dict for {net earliest} $leaf_low {
+    if {$earliest >= $low} continue
+    set latest [dict get $leaf_high $net]
+    set need [expr {int(ceil(($low - $earliest) / $stage))}]
+    set room [expr {int(floor(($high - $latest) / $stage))}]
+    set count [expr {min($need, $room)}]
+    if {$count < $need} { incr too_wide }
+    if {$count <= 0} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    lassign [iterm_xy $driver] x y
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf* $master] && ![string match sg13g2_dlygate* $master]} {
+        # a gate drives the registers: the first stage goes after it and
+        # drives them, the others ahead of that stage
+        incr added
+        set name clk_eco_$added
+        set loads [loads_of $net]
+        set pins {}
+        foreach load $loads { lappend pins [sta_pin $load] }
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $pins \
+            -location [list $x $y] -buffer_name $name -net_name ${name}_net
+        # the new buffer drives the loads' net now
+        set new_net [[lindex $loads 0] getNet]
+        $new_net setSigType CLOCK
+        set inst [[driver_of $new_net] getInst]
+        incr count -1
+    }
+    for {set k 0} {$k < $count} {incr k} {
+        incr added
+        set name clk_eco_$added
+        set pin [$inst findITerm A]
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [[$pin getNet] getName] -load_pins [list [sta_pin $pin]] \
+            -location [list $x $y] -buffer_name $name -net_name ${name}_net
+        [$pin getNet] setSigType CLOCK
+    }
+    incr nets_lengthened
+}
+note "leaf nets lengthened" [format "%d with %d stages (%d could not reach the window)" $nets_lengthened $added $too_wide]
+
+# ------------------------------------------------------------------
+# Legalize and route the changed nets
+# ------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set touched 0
+    foreach iterm [$net getITerms] {
+        if {![dict exists $before [[$iterm getInst] getName]]} { set touched 1; break }
+    }
+    if {!$touched} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+# the net that lost balance stages
+if {[info exists ::unit_gate_net]} {
+    set wire [$::unit_gate_net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+note "nets routed again" $rerouted
+
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set route_args [list -output_drc $out/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $out/antennas.rpt
+write_db $out/5_clock_eco.odb
+close $report
