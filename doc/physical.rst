@@ -585,13 +585,20 @@ data registers, through 31 cells and placement's buffers. The ECO stage of
 commit 5bc7ab1 estimates the nets that a round changes on placement (section
 11.1); on run 18's routed layout one round took the flow's judgement to
 +0.042 ns of setup and +0.050 ns of hold. Run 19 is that commit from a
-clean checkout (runs/15_clean_checkout.rst).
+clean checkout (runs/15_clean_checkout.rst): its ECO round gave the same
+figures, and its whole sign-off (run 19 S) read setup +0.201 ns and hold
++0.070 ns.
 
 The tree stage's estimate and the extraction disagree on the clock: every
 leaf net's registers are clocked 0.04 to 0.29 ns earlier after extraction,
 so the registers' spread of 0.22 ns at the tree stage grows to about 0.42
 ns between leaf-net means. Port skew and clock slew pass in the sign-off;
-the project's own limit of 0.30 ns does not hold on the extracted layout.
+the project's own limit of 0.30 ns does not hold on the extracted layout
+(0.446 ns between registers, run 18). A balance round on the extraction
+after routing (``flow/clock_eco.tcl``, trial C2 on run 18's layout) removed
+one balance stage ahead of the latest unit's gate and put one sg13g2_buf_2
+ahead of 86 early leaf nets, which took the registers to 0.277 ns; it is not
+yet a stage of the flow.
 
 The floorplan check (``scripts/check_floorplan.tcl``, ``make
 check-floorplan``) holds the scan-stitched database to the outline,

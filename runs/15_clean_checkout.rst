@@ -51,23 +51,36 @@ nets without wires.
 Run 18 S
 --------
 
-The whole ``signoff run`` of run 18 (``make signoff``, 8 threads), as read
-from its log while it ran:
+The whole ``signoff run`` of run 18 (``make signoff``, 8 threads) ended::
+
+    SIGNOFF FAIL whinchat_hdr (not signed off): 26 passed; failed: clocks,
+    electrical, record; open: slack; not applicable: frozen, rebuilt,
+    levels, faults
 
 - slack open: setup -0.031 ns at the slow corner on two endpoints
-  (``cq_head[0]`` to ``m_axi_wdata[5]``), the same path that the flow's
-  judgement read at -0.197 ns; hold met;
+  (``cq_head[0]`` to ``m_axi_wdata[5]``), the path that the flow's
+  judgement read at -0.197 ns; hold met (+0.016 ns);
 - electrical and clocks failed only on their pending rows, under which
   nothing failed any more: clock slew at registers, port skew, data slew,
   capacitance and fanout all pass (antenna diodes count as capacitance, not
-  fanout);
-- every other check that had ended passed, LVS, IR drop and mutants among
-  them.
+  fanout). The rows were removed in commit b56c7fb;
+- record failed: ``runs/signoff.csv`` held run 13 S's figures, and setup
+  (-0.031 against -0.604 ns, within 0.167 ns allowed) and power (12.061
+  against 11.49 mW, within 0.23 mW) moved beyond 2%;
+- DRC (5,986 s), LVS, antennas, IR drop (0.05% on each rail), equivalence,
+  the gate-level bench runs (48 on the final netlist), coverage and mutants
+  passed.
 
-The sign-off reads this path 0.17 ns better than the flow's judgement, cell
-by cell 1 to 2% faster on 1 to 5% less net capacitance, and its launch
-clock 0.03 ns earlier. The flow's
-judgement is the more pessimistic of the two, and the ECO stage keeps it.
+The project's own checks after it: every check passed and rejected its bad
+input, but for the clock-tree check on the extracted layout (core_clk
+register skew 0.446 ns over 9,215 registers, limit 0.30 ns; cfg_clk 0.047
+ns ahead of core_clk, within 0.10 ns). Idle power was 10.9% and 960-pixel
+lines 57.8% of full load, and current density 18.9% of its limit at worst.
+
+The sign-off reads the worst path 0.17 ns better than the flow's judgement,
+cell by cell 1 to 2% faster on 1 to 5% less net capacitance, and its launch
+clock 0.03 ns earlier. The flow's judgement is the more pessimistic of the
+two, and the ECO stage keeps it.
 
 ECO trials on run 18's routed layout
 ====================================
@@ -93,6 +106,48 @@ the round before, and ``global_route`` does not route a layout whose nets
 all have wires, so fresh guides could not be had. Placement estimates have
 no such dependence and gained more in one round. Commit 5bc7ab1 takes them,
 and a round that stops now ends the stage with the best layout so far.
+
+E2's layout, taken through the final stage, was judged by ``signoff run
+--only`` with the timing, electrical, clock, power, bench, routing and size
+checks (not the decks, LVS, equivalence or the gate-level runs), with
+``--record``::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    figures: ... power_mw=12.062 ... setup_slack_ns=0.20092 hold_slack_ns=0.070268 ...
+
+Its figures became ``runs/signoff.csv`` (commit 66a8447), since run 13 S's
+no longer describe the layout that the flow builds.
+
+Run 19
+======
+
+Run 19 is ``make signoff`` from a clean checkout of commit 5bc7ab1 at 8
+threads. Its stages up to global routing gave the same reports as run 18's,
+byte for byte for the tree stage's report, and its ECO round gave E2's
+figures: setup -0.197 to +0.042 ns and hold -0.017 to +0.050 ns on the
+flow's extraction, after which round 2 was not run (setup and hold met).
+
+Run 19 S
+--------
+
+The whole ``signoff run`` of run 19 ended::
+
+    SIGNOFF FAIL whinchat_hdr (not signed off): 29 passed; failed: record;
+    not applicable: frozen, rebuilt, levels, faults
+    figures: ... cell_area_um2=1.0301e+06 wire_length_um=3.7057e+06
+    power_mw=12.062 period_ns=8.34 setup_slack_ns=0.20092
+    hold_slack_ns=0.070268 timed_endpoints=41501 ...
+
+Setup (+0.201 ns at the slow corner) and hold (+0.070 ns) are met in both
+modes at every corner, and every other check passed, DRC (6,990 s) and LVS
+among them. The record failed because ``runs/signoff.csv`` at commit
+5bc7ab1 still held run 13 S's figures (setup -0.604 ns, 11.49 mW). Every
+figure of run 19 S equals the record of ECO trial E2 that commit 66a8447
+carries, so run 20, ``make signoff`` of that commit from a clean checkout,
+is the release run.
 
 Clock arrivals: estimate against extraction
 ===========================================
@@ -122,3 +177,45 @@ drives its seven stage gates and a balance buffer directly, with 0.81 ns
 of slew at the slow corner, where every other unit gate drives one buffer.
 The register means after extraction span 2.91 to 3.33 ns, so the
 project's clock-tree limit of 0.30 ns is not met on the extracted layout.
+
+Clock balance on the extraction (trial C2)
+==========================================
+
+``flow/clock_eco.tcl`` (a trial stage, not in make's flow) reads every
+core_clk register's late arrival at the slow corner from the extraction, as
+the project's clock-tree check does, and moves the tails into a window of
+0.27 ns. It ran on run 18's routed layout and extraction (trial C1, an
+earlier version, matched too few registers to their leaf nets and is not
+counted):
+
+=========================================  ==========================
+Step                                       Trial C2
+=========================================  ==========================
+core_clk registers before, extracted       3.083 to 3.530 ns
+balance stage delay, measured              0.136 ns (1,040 stages)
+latest unit                                u_compander1, 0.082 ns
+                                           after u_write_master
+balance stages removed ahead of its gate   1
+window                                     3.177 to 3.447 ns
+leaf nets lengthened                       86, one sg13g2_buf_2 each
+nets routed again                          128
+=========================================  ==========================
+
+The layout was routed incrementally, extracted and checked by the project's
+clock-tree script::
+
+    PASS clock_tree core_clk   skew 0.277 ns over 9215 registers (3.171 to 3.448 ns, mean 3.294 ns), limit 0.30 ns
+    PASS clock_tree cfg_clk    skew 0.101 ns over 111 registers (3.178 to 3.279 ns, mean 3.244 ns), limit 0.30 ns
+    PASS clock_tree insertion  cfg_clk 3.244 ns against core_clk 3.294 ns, difference -0.050 ns, limit 0.10 ns
+
+On that layout's extraction the flow's judgement read setup -0.197 ns
+(unchanged) and hold -0.035 ns (from -0.017 ns). The ECO stage of commit
+5bc7ab1 then ran on it: one round took setup to +0.031 ns and hold to
++0.050 ns on its own extraction, and the clock-tree check of that round's
+layout gave the same 0.277 ns, 0.101 ns and -0.050 ns, all passing. A
+balance round on the extraction therefore meets the project's limits that
+the tree stage's estimate could not, and the timing ECO after it still
+closes setup and hold on the flow's judgement. Neither layout had a
+sign-off run. It came too late in the session for
+the release run (run 20 had started), so it stays outside make's flow, and
+the clock-tree check of the release run fails as run 18's did.

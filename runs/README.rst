@@ -285,6 +285,35 @@ predates the LINE_BEATS clamp of b7f1a1a.
      - -
      - 0 (router)
      - -
+   * - C2
+     - b7f1a1a
+     - clock balance on run 18's extraction (core_clk registers 0.277 ns),
+       then one ECO round, own extraction
+     - +0.031
+     - 0
+     - +0.050
+     - -
+     - 0 (router)
+     - -
+   * - 19
+     - b7f1a1a
+     - ``make signoff`` from a clean checkout of 5bc7ab1: ECO round 1 kept,
+       own extraction
+     - +0.042
+     - 0
+     - +0.050
+     - 0
+     - 0 (router)
+     - -
+   * - 19 S
+     - b7f1a1a
+     - whole sign-off of run 19 (see its record for the verdict)
+     - +0.201
+     - 0
+     - +0.070
+     - 0
+     - see record
+     - -
 
 ``signoff.csv`` is written by ``signoff run --record``; the sign-off's
 record check holds each whole run's main figures to it within 2%. It now

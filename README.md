@@ -17,74 +17,79 @@ south-east, with the logic in the channels between them.
 
 ## Status
 
-**Not signed off.** Run 18, `make signoff` from a clean checkout of commit
-af95e78, ended with one sign-off miss: setup -0.031 ns on two endpoints at
-the slow corner (run 18 S). Commit 5bc7ab1 changes only the ECO stage,
-whose round took the same layout to +0.042 ns of setup and +0.050 ns of
-hold on the flow's own extraction; its clean-checkout `make signoff` is run
-19, in progress when this was written. Nothing else of the sign-off failed
-in run 18 S apart from two pending rows that no longer had anything under
-them (removed since).
+**Not signed off yet.** Three whole runs of `make signoff` from clean
+checkouts stand behind the figures below:
+
+- run 18 (commit af95e78): setup missed by 0.031 ns at two endpoints, every
+  other check of the sign-off passed (DRC and LVS among them), and the
+  record and two stale pending rows failed (run 18 S);
+- run 19 (commit 5bc7ab1, the ECO stage that estimates changed nets on
+  placement): `SIGNOFF FAIL: 29 passed; failed: record`. Setup +0.201 ns
+  and hold +0.070 ns are met, and every check passed but the record, which
+  still held run 13 S's figures (run 19 S);
+- run 20 (commit 66a8447, the same flow with the record of ECO trial E2's
+  figures, which run 19 reproduced): the release run, in progress when
+  this was written. The release notes (`doc/release_notes.rst`) follow
+  its verdict.
+
+Open, each with its figure and cause in `signoff/pending`:
+
+- the project's own clock-tree limit on the extracted layout: core_clk
+  register skew 0.446 ns against 0.30 ns (cfg_clk within 0.047 ns of
+  core_clk passes), because the tree stage balances on placement estimates
+  that read every leaf net 0.04 to 0.29 ns late. A balance round on the
+  extraction (`flow/clock_eco.tcl`, trial C2) brought it to 0.277 ns and is
+  not yet a stage of the flow;
+- the Liberty views are optimistic at the ports by up to 0.27 ns at the slow
+  corner against the netlist with its SPEF (`make check-views`); the
+  integration notes, section 10, give the margin to keep, or the ports are
+  timed flat.
 
 Closed: the specification and its documents; the frozen RTL (b7f1a1a) and
 outline; the bench with every run passing on RTL, the synthesized and the
 final netlist; coverage and mutant bars; constraints for the func and shift
 modes; the flow from synthesis to GDS with a designed clock distribution;
-clock slew, port skew, electrical limits, DRC of run 13 S, LVS, antennas and
-IR drop in the sign-off; idle and 960-pixel power on the extracted layout;
-the hand-off views and their read-back.
-
-Open, each with its figure and cause in `signoff/pending` or below:
-
-- setup at the slow corner in the sign-off (run 18 S -0.031 ns; run 19
-  carries the ECO that met it on the flow's extraction);
-- the project's own clock-tree limits on the extracted layout: leaf-net mean
-  arrivals span 2.91 to 3.33 ns at the slow corner (limit 0.30 ns), because
-  the tree stage balances on placement estimates that read every leaf 0.04
-  to 0.29 ns late (run 18, `flow/clock_correlation.tcl`);
-- the Liberty views are optimistic at the ports by up to 0.27 ns at the slow
-  corner against the netlist with its SPEF (`make check-views`); the
-  integration notes, section 10, give the margin to keep or time the ports
-  flat;
-- the DRC of runs 18 and 19 was still running when this was written; run 13
-  S is the last layout with a finished DRC (clean).
+setup, hold, clock slew, port skew, electrical limits, DRC, LVS, antennas
+and IR drop in the sign-off; idle and 960-pixel power on the extracted
+layout; the hand-off views and the read-back of the LEF abstract.
 
 ## Targets and results
 
-Figures from run 18 (clean checkout of af95e78) and its whole sign-off run
-18 S, recorded in `runs/signoff.csv`, unless a row names another run. The
-run records are in `runs/`.
+Figures from run 19 S (whole sign-off of run 19, commit 5bc7ab1) and the
+project's own checks on run 18, whose layout differs from run 19's only by
+the 47 cells of run 19's ECO round, unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | not reached: setup open (see Status) | run 18 S |
-| Setup at the slow corner, func | >= 0 ns at 8.340 ns | -0.031 ns on 2 of 19,298 endpoints (TNS -0.057 ns); +0.042 ns on the flow's extraction after the ECO of 5bc7ab1 | run 18 S; ECO trial E2 |
-| Hold, both modes, every corner | >= 0 ns | met | run 18 S |
-| Port skew | within 0.5 ns of the mean at port registers | met | run 18 S |
-| Clock slew at registers | 150 ps at the typical corner | met | run 18 S |
-| Slew, capacitance, fanout, port buffers | within the limits | met | run 18 S |
-| DRC (kit decks) | clean | clean on run 13 S; run 18 S still running | run 13 S |
-| LVS | clean | clean (SRAMs as black boxes) | run 18 S |
-| Antennas, routing | none | none | run 18 S |
-| Static IR drop | <= 3% per rail | 0.05% (0.56 mV VDD, 0.58 mV VSS) | run 18 S |
-| Full-load power | for the record | 11.40 mW standard cells and 0.70 mW SRAMs at typical: clock 4.60, registers 5.49, logic 1.35, leakage 0.01 mW | own check, run 18 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, the record failed (run 13 S's figures in `runs/signoff.csv`); see Status | run 19 S |
+| Setup at the slow corner, func | >= 0 ns at 8.340 ns | +0.201 ns | run 19 S |
+| Hold, both modes, every corner | >= 0 ns | +0.070 ns | run 19 S |
+| Port skew | within 0.5 ns of the mean at port registers | met | run 19 S |
+| Clock slew at registers | 150 ps at the typical corner | met | run 19 S |
+| Slew, capacitance, fanout, port buffers | within the limits | met | run 19 S |
+| DRC (kit decks) | clean | clean | run 19 S |
+| LVS | clean | clean (SRAMs as black boxes) | run 19 S |
+| Antennas, routing | none | none | run 19 S |
+| Static IR drop | <= 3% per rail | 0.05% (0.56 mV VDD, 0.58 mV VSS) | run 19 S |
+| Full-load power | for the record | 12.06 mW in the sign-off's workload window; 11.40 mW standard cells and 0.70 mW SRAMs over the project's 12-line window: clock 4.60, registers 5.49, logic 1.35, leakage 0.01 mW | run 19 S; own check, run 18 |
 | Idle power | <= 15% of full load | 10.9% (1.24 of 11.40 mW) | own check, run 18 |
 | 960-pixel-line power | <= 62% of full load | 57.8% (6.59 of 11.40 mW) | own check, run 18 |
 | Flops behind clock gates | >= 90% | 99.84% | own check, synthesized netlist |
 | Operand isolation | no operand toggles while a lane is empty | 0 changes | own check, RTL |
-| Clock skew and insertion (own limits) | 0.30 ns; cfg_clk within 0.10 ns of core_clk | 0.22 ns and -0.04 ns at the tree stage; leaf-net means 2.91 to 3.33 ns extracted: **missed** | run 18 |
-| Throughput | merge_rate_pct 100 | 100 | run 18 S |
-| Bench runs, gate-level runs | all pass | 12 runs pass on RTL; 48 runs (12, four X-fills) on each netlist | run 18 S |
-| Equivalence, RTL against netlist | pass | pass | run 18 S |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | run 18 S |
-| Line and branch coverage | 90% | 100%, 100% (3 of 585 points excluded with reason) | run 18 S |
-| Cells | at most 60,000 | 49,889 synthesized; about 38,100 without buffers and ties at KNEES 8, against the specification's planned 30,000 (per-unit table in the specification, section 13) | run 18 |
-| Outline | 4:1 rectangle, fixed at RTL freeze | 3,794.88 x 948.78 um die, 3,759.36 x 910.98 um core | run 18 |
+| Current density | within the technology LEF's DCCURRENTDENSITY | 18.9% of the limit at worst | own check, run 18 |
+| Clock skew and insertion (own limits) | 0.30 ns; cfg_clk within 0.10 ns of core_clk | 0.446 ns: **missed**; cfg_clk 0.047 ns ahead: met; 0.277 ns after trial C2 | own check, run 18; trial C2 |
+| Throughput | merge_rate_pct 100 | 100 | run 19 S |
+| Bench runs, gate-level runs | all pass | 12 runs pass on RTL; 48 runs (12, four register fills) on each netlist | run 19 S |
+| Equivalence, RTL against netlist | pass | pass | run 19 S |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | run 19 S |
+| Line and branch coverage | 90% | 100%, 100% (3 of 585 points excluded with reason) | run 19 S |
+| Cells | at most 60,000 | 49,889 synthesized; about 38,100 without buffers and ties at KNEES 8, against the specification's planned 30,000 (per-unit table in the specification, section 13) | run 19 |
+| Outline | 4:1 rectangle, fixed at RTL freeze | 3,794.88 x 948.78 um die, 3,759.36 x 910.98 um core | run 19 |
 | Core utilization | 52% at the start | 53% after placement, 55% final (cells with SRAMs) | run 18 |
-| Scan | 8 chains of about equal length, each shifting end to end | 8 chains of 1,165 to 1,166 flops, one lockup latch; every chain shifts end to end in simulation | `make test`, 2026-12-21 |
+| Scan | 8 chains of about equal length, each shifting end to end | 8 chains of 1,165 to 1,166 flops, one lockup latch; every chain shifts end to end in simulation | own checks, run 18 |
 
-The sign-off command reads the worst path 0.17 ns better than the flow's
-own extraction does, so the flow's judgement is the pessimistic one.
+The sign-off reads the worst path 0.17 ns better than the flow's own
+extraction does, so the flow's judgement is the pessimistic one.
 
 ## Tools
 
@@ -109,6 +114,7 @@ The project needs these installed tools:
 | `make views` | hand-off views: GDS, LEF abstract, netlist, SDC, and Liberty and SPEF at the slow, typical and fast corners |
 | `make signoff` | every stage to GDS, then the whole `signoff run` and the project's own checks |
 | `make checks-rtl`, `checks-placed`, `checks-routed` | the project's own checks, each with its bad-input run |
+| `make check-views` | the views read back: LEF abstract in a fresh database, Liberty views against the netlist and SPEF (part of `checks-routed`) |
 | `python3 model/make_vectors.py` | regenerates the bench vectors from the reference model |
 
 `build/` holds every result. A stage is rebuilt when the content of its
