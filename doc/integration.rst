@@ -119,18 +119,19 @@ Power at the typical corner on the routed, extracted layout, each over 12
 line times of the testbench's own runs (full load: run ``workload``; idle:
 run ``idle``, clock running and no pixels; 960-pixel lines at full line
 timing: run ``crop``), with activity annotated on every pin
-(``scripts/power_ratio.sh``, run 18's final layout):
+(``scripts/power_ratio.sh`` with six-digit power reports, run 20's final
+layout, the release run):
 
 ==================  =========  =========  =========  =========  ==========  ======
 Load                Clock      Registers  Logic      Leakage    Std cells   SRAMs
                     (mW)       (mW)       (mW)       (mW)       (mW)        (mW)
 ==================  =========  =========  =========  =========  ==========  ======
-Full load           4.600      5.492      1.350      0.014      11.402      0.698
-Idle                0.884      0.069      0.270      0.014      1.238       0.002
-960-pixel lines     2.770      2.915      0.890      0.014      6.589       0.271
+Full load           4.598      5.490      1.350      0.014      11.452      0.698
+Idle                0.884      0.069      0.270      0.014      1.236       0.002
+960-pixel lines     2.766      2.920      0.890      0.014      6.589       0.271
 ==================  =========  =========  =========  =========  ==========  ======
 
-Idle is 10.9% and 960-pixel lines 57.8% of full load in standard-cell
+Idle is 10.8% and 960-pixel lines 57.5% of full load in standard-cell
 power, against the specification's 15% and 62%. Clock is the dynamic power
 of the clock network (tree buffers and clock gates), registers and logic
 that of the flops and of the other cells; the SRAMs are not in the ratios.
@@ -186,9 +187,9 @@ whinchat_hdr_CORNER.spef  slow,     the flow's extraction with the kit's rules, 
 whinchat_hdr.sdc          slow      the functional SDC as the slow session read it
 ========================  ========  =====================================================
 
-The LEF abstract read back clean on run 18's final layout (3,794.88 x
+The LEF abstract read back clean on run 20's final layout (3,794.88 x
 948.78 um, 601 pin shapes of 303 pins). The Liberty views do not reproduce
-the netlist's port slack. On run 18's views, with the port delays moved by
+the netlist's port slack. On run 20's views, with the port delays moved by
 the arrival of the register that the SDC references, the model's slack
 exceeds the netlist's as below (ns, model minus netlist; positive is
 optimistic):
@@ -196,9 +197,9 @@ optimistic):
 ==========  =================  =================  =================  =================
 Corner      Input setup        Input hold         Output setup       Output hold
 ==========  =================  =================  =================  =================
-slow        +0.067 to +0.216   +0.232 to +0.274   +0.106 to +0.108   -0.033 to -0.011
-typ         +0.043 to +0.133   +0.146 to +0.169   +0.065 to +0.066   -0.010 to +0.007
-fast        +0.031 to +0.090   +0.096 to +0.110   +0.039 to +0.040   +0.003 to +0.016
+slow        +0.067 to +0.216   +0.243 to +0.274   +0.106 to +0.108   -0.033 to -0.011
+typ         +0.043 to +0.133   +0.151 to +0.169   +0.065 to +0.066   -0.010 to +0.007
+fast        +0.031 to +0.090   +0.098 to +0.110   +0.039 to +0.040   +0.003 to +0.016
 ==========  =================  =================  =================  =================
 
 The excess grows with the corner's delays, which points at the 5% timing
@@ -218,9 +219,11 @@ What the chip must know of the block's open items (each also in
 
 - The Liberty views are optimistic at the ports by up to 0.27 ns at the
   slow corner (section 10).
-- The block's own clock-tree limits (register skew 0.30 ns, cfg_clk within
-  0.10 ns of core_clk) hold on placement parasitics at the tree stage but
-  not on the extracted layout, where the leaf nets' mean arrivals span 2.91
-  to 3.33 ns at the slow corner (run 18). The sign-off's own clock checks
-  (port skew within 0.5 ns of the mean, clock slew at registers) pass.
+- The block's own register skew limit (0.30 ns) holds on placement
+  parasitics at the tree stage but not on the extracted layout, where the
+  core_clk registers spread over 0.431 ns at the slow corner (3.083 to
+  3.514 ns late arrival, release run 20). cfg_clk lies within 0.047 ns of
+  core_clk, within its 0.10 ns. The sign-off's clock checks (port skew
+  within 0.5 ns of the mean, clock slew at registers) pass, and so do setup
+  and hold with the skew as it is.
 

@@ -610,20 +610,20 @@ eight chains from scan_in to scan_out, every scan flop on one, lengths within
 14 Power
 ========
 
-Run 18's final layout, extracted, at the typical corner, over 12 line
-times of the testbench's own runs (``scripts/power_ratio.sh``; the split
-is its ``power_split.txt``):
+Run 20's final layout (the release run), extracted, at the typical corner,
+over 12 line times of the testbench's own runs (``scripts/power_ratio.sh``
+with six-digit power reports; the split is its ``power_split.txt``):
 
 ==================  =========  =========  =========  =========  ==========  ======
 Load                Clock      Registers  Logic      Leakage    Std cells   SRAMs
                     (mW)       (mW)       (mW)       (mW)       (mW)        (mW)
 ==================  =========  =========  =========  =========  ==========  ======
-Full load           4.600      5.492      1.350      0.014      11.402      0.698
-Idle                0.884      0.069      0.270      0.014      1.238       0.002
-960-pixel lines     2.770      2.915      0.890      0.014      6.589       0.271
+Full load           4.598      5.490      1.350      0.014      11.452      0.698
+Idle                0.884      0.069      0.270      0.014      1.236       0.002
+960-pixel lines     2.766      2.920      0.890      0.014      6.589       0.271
 ==================  =========  =========  =========  =========  ==========  ======
 
-Idle is 10.9% of full load (limit 15%) and 960-pixel lines 57.8% (limit
+Idle is 10.8% of full load (limit 15%) and 960-pixel lines 57.5% (limit
 62%), in standard-cell power. At idle the ungated network still toggles:
 the H-tree, the taps' nets, the balance chains ahead of the unit gates and
 the gates' clock pins (section 10). Activity was annotated on all pins in

@@ -149,6 +149,55 @@ figure of run 19 S equals the record of ECO trial E2 that commit 66a8447
 carries, so run 20, ``make signoff`` of that commit from a clean checkout,
 is the release run.
 
+Run 20: the release run
+=======================
+
+Run 20 is ``make signoff`` from a clean checkout of commit 66a8447 (the
+flow of 5bc7ab1 with the record of E2's figures) at 8 threads, started at
+16:49. Its flow reproduced run 19: the same ECO figures (+0.042 and +0.050
+ns), final layout at 18:28. ``signoff run --release`` (4 threads, its own
+output folder) was started on the same build as soon as ``make signoff``
+began its sign-off run, so that both would end within the working session.
+It ended at 19:08::
+
+    PASS  drc          3 of 3 items passed, 2053 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  lvs          11 of 11 items passed, 2197 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... cell_area_um2=1.0301e+06 wire_length_um=3.7057e+06 power_mw=12.062
+    period_ns=8.34 setup_slack_ns=0.20092 hold_slack_ns=0.070268 ...
+    SIGNOFF PASS whinchat_hdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed, slack (42 of 42), clocks, electrical, DRC, LVS, IR
+drop, bench, gate-level runs, coverage, mutants and the record among them.
+The whole run of ``make signoff`` (run 20 S) runs the kit's extra DRC rules
+as well; its verdict follows below when it has ended.
+
+The project's own checks ran on run 20's build beside the two sign-off
+runs (``make views``, then ``make -k checks-rtl checks-placed
+checks-routed``, 4 threads), the same targets that ``make signoff`` runs
+after its sign-off run:
+
+- passed, each also rejecting its bad input: four-state (0 unknown control
+  outputs in 583 cycles), isolation (0 operand changes), clock-gating share
+  (99.84%), scan shift (8 chains of 1,165 to 1,166 flops), power ratio
+  (idle 10.8%, 960-pixel lines 57.3% of 11.502 mW), current density (18.9%
+  of the limit);
+- failed: the clock-tree check (core_clk register skew 0.431 ns over 9,215
+  registers, 3.083 to 3.514 ns, limit 0.30 ns; cfg_clk 0.101 ns and -0.047
+  ns pass) and the views read-back (LEF abstract clean; Liberty views
+  optimistic at the ports by up to 0.274 ns of input hold at the slow
+  corner), both in ``signoff/pending``. The read-back's fault, the fast view
+  read as the slow one, was rejected.
+
+The power check of commit 66a8447 read the total from three-digit power
+reports, so full load moved in 0.1 mW steps (11.502 mW against 11.456 mW
+summed from its groups). With six digits (``scripts/power_ratio.tcl`` of
+the next commit) on the same layout: full load 11.452 mW of standard cells
+(clock 4.598, registers 5.490, logic 1.350, leakage 0.014 mW) and 0.698 mW
+of SRAMs, idle 1.236 mW (10.8%), 960-pixel lines 6.589 mW (57.5%).
+
 Clock arrivals: estimate against extraction
 ===========================================
 

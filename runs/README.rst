@@ -314,6 +314,25 @@ predates the LINE_BEATS clamp of b7f1a1a.
      - 0
      - see record
      - -
+   * - 20
+     - b7f1a1a
+     - ``make signoff`` from a clean checkout of 66a8447 (release 1.0):
+       ECO round 1 kept, own extraction
+     - +0.042
+     - 0
+     - +0.050
+     - 0
+     - 0 (router)
+     - 1,873,775 (with SRAMs)
+   * - 20 R
+     - b7f1a1a
+     - ``signoff run --release`` on run 20: SIGNOFF PASS, 30 passed
+     - +0.201
+     - 0
+     - +0.070
+     - 0
+     - 0 (kit decks, release bars)
+     - 1,030,100
 
 ``signoff.csv`` is written by ``signoff run --record``; the sign-off's
 record check holds each whole run's main figures to it within 2%. It now

@@ -98,8 +98,11 @@ if {[info exists ::env(CHECK_POWER_REPORT)]} {
         }
         set annotated_pct [expr {100.0 * $annotated / ($annotated + $unannotated)}]
 
+        # Six digits: with the default three, the total moved in steps of
+        # 0.1 mW at full load (run 20: 11.502 against 11.456 mW summed
+        # from the groups).
         sta::redirect_string_begin
-        report_power
+        report_power -digits 6
         set power [sta::redirect_string_end]
         foreach group {Sequential Combinational Clock Macro Pad Total} {
             if {![regexp -line "^$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $power -> \
@@ -113,7 +116,7 @@ if {[info exists ::env(CHECK_POWER_REPORT)]} {
         }
         set leak [expr {1e3 * ($leakage(Sequential) + $leakage(Combinational) + $leakage(Clock))}]
         set parts [expr {$dynamic(Clock) + $dynamic(Sequential) + $dynamic(Combinational) + $leak}]
-        if {abs($parts - $cells) > 0.01 * $cells + 1e-4} {
+        if {abs($parts - $cells) > 0.001 * $cells + 1e-4} {
             fail [format "the groups of %s add up to %.4f mW, not %.4f mW" $run $parts $cells]
         }
         puts $split [format "%-10s %9.4f %9.4f %9.4f %9.4f %9.4f %9.4f" $run $dynamic(Clock) \

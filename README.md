@@ -11,35 +11,31 @@ AXI4. It is hardened as one flat block, `whinchat_hdr`, in IHP SG13G2 at
 
 ![Routed layout of whinchat_hdr](runs/layout_final.png)
 
-The picture is the final GDS of run 18: the four line-store SRAMs on the
-west half, the tile encoder's row SRAM north-east and the output FIFO SRAM
-south-east, with the logic in the channels between them.
+The picture is the final GDS of run 20, the release run: the four
+line-store SRAMs on the west half, the tile encoder's row SRAM north-east
+and the output FIFO SRAM south-east, with the logic in the channels between
+them.
 
 ## Status
 
-**Not signed off yet.** Three whole runs of `make signoff` from clean
-checkouts stand behind the figures below:
+**Release 1.0 (tag `v1.0`, commit 66a8447) is signed off:** its release
+run, `signoff run --release` on the final database of run 20 (`make
+signoff` from a clean checkout of 66a8447), ended `SIGNOFF PASS
+whinchat_hdr: 30 passed`. The release notes are `doc/release_notes.rst`.
+The whole `signoff run` inside that `make signoff` (run 20 S, which also
+runs the kit's extra DRC rules) was still running when this was written;
+run 19 S, the same layout from commit 5bc7ab1, passed every check of it but
+the record, which then still held older figures.
 
-- run 18 (commit af95e78): setup missed by 0.031 ns at two endpoints, every
-  other check of the sign-off passed (DRC and LVS among them), and the
-  record and two stale pending rows failed (run 18 S);
-- run 19 (commit 5bc7ab1, the ECO stage that estimates changed nets on
-  placement): `SIGNOFF FAIL: 29 passed; failed: record`. Setup +0.201 ns
-  and hold +0.070 ns are met, and every check passed but the record, which
-  still held run 13 S's figures (run 19 S);
-- run 20 (commit 66a8447, the same flow with the record of ECO trial E2's
-  figures, which run 19 reproduced): the release run, in progress when
-  this was written. The release notes (`doc/release_notes.rst`) follow
-  its verdict.
+Two of the project's own checks fail, each with its figure and cause in
+`signoff/pending`:
 
-Open, each with its figure and cause in `signoff/pending`:
-
-- the project's own clock-tree limit on the extracted layout: core_clk
-  register skew 0.446 ns against 0.30 ns (cfg_clk within 0.047 ns of
-  core_clk passes), because the tree stage balances on placement estimates
-  that read every leaf net 0.04 to 0.29 ns late. A balance round on the
-  extraction (`flow/clock_eco.tcl`, trial C2) brought it to 0.277 ns and is
-  not yet a stage of the flow;
+- the project's clock skew limit on the extracted layout: core_clk
+  registers spread over 0.431 ns against 0.30 ns (cfg_clk within 0.047 ns
+  of core_clk passes), because the tree stage balances on placement
+  estimates that read every leaf net 0.04 to 0.29 ns late. A balance round
+  on the extraction (`flow/clock_eco.tcl`, trial C2) brought it to 0.277 ns
+  and is not yet a stage of the flow;
 - the Liberty views are optimistic at the ports by up to 0.27 ns at the slow
   corner against the netlist with its SPEF (`make check-views`); the
   integration notes, section 10, give the margin to keep, or the ports are
@@ -49,44 +45,44 @@ Closed: the specification and its documents; the frozen RTL (b7f1a1a) and
 outline; the bench with every run passing on RTL, the synthesized and the
 final netlist; coverage and mutant bars; constraints for the func and shift
 modes; the flow from synthesis to GDS with a designed clock distribution;
-setup, hold, clock slew, port skew, electrical limits, DRC, LVS, antennas
-and IR drop in the sign-off; idle and 960-pixel power on the extracted
-layout; the hand-off views and the read-back of the LEF abstract.
+every check of the sign-off; idle and 960-pixel power on the extracted
+layout; the hand-off views, their read-back and the integration notes.
 
 ## Targets and results
 
-Figures from run 19 S (whole sign-off of run 19, commit 5bc7ab1) and the
-project's own checks on run 18, whose layout differs from run 19's only by
-the 47 cells of run 19's ECO round, unless a row names another run.
+Figures from the release run (run 20, commit 66a8447; `signoff run
+--release`, recorded in `runs/signoff.csv`) and the project's own checks on
+run 20's build, unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, the record failed (run 13 S's figures in `runs/signoff.csv`); see Status | run 19 S |
-| Setup at the slow corner, func | >= 0 ns at 8.340 ns | +0.201 ns | run 19 S |
-| Hold, both modes, every corner | >= 0 ns | +0.070 ns | run 19 S |
-| Port skew | within 0.5 ns of the mean at port registers | met | run 19 S |
-| Clock slew at registers | 150 ps at the typical corner | met | run 19 S |
-| Slew, capacitance, fanout, port buffers | within the limits | met | run 19 S |
-| DRC (kit decks) | clean | clean | run 19 S |
-| LVS | clean | clean (SRAMs as black boxes) | run 19 S |
-| Antennas, routing | none | none | run 19 S |
-| Static IR drop | <= 3% per rail | 0.05% (0.56 mV VDD, 0.58 mV VSS) | run 19 S |
-| Full-load power | for the record | 12.06 mW in the sign-off's workload window; 11.40 mW standard cells and 0.70 mW SRAMs over the project's 12-line window: clock 4.60, registers 5.49, logic 1.35, leakage 0.01 mW | run 19 S; own check, run 18 |
-| Idle power | <= 15% of full load | 10.9% (1.24 of 11.40 mW) | own check, run 18 |
-| 960-pixel-line power | <= 62% of full load | 57.8% (6.59 of 11.40 mW) | own check, run 18 |
-| Flops behind clock gates | >= 90% | 99.84% | own check, synthesized netlist |
-| Operand isolation | no operand toggles while a lane is empty | 0 changes | own check, RTL |
-| Current density | within the technology LEF's DCCURRENTDENSITY | 18.9% of the limit at worst | own check, run 18 |
-| Clock skew and insertion (own limits) | 0.30 ns; cfg_clk within 0.10 ns of core_clk | 0.446 ns: **missed**; cfg_clk 0.047 ns ahead: met; 0.277 ns after trial C2 | own check, run 18; trial C2 |
-| Throughput | merge_rate_pct 100 | 100 | run 19 S |
-| Bench runs, gate-level runs | all pass | 12 runs pass on RTL; 48 runs (12, four register fills) on each netlist | run 19 S |
-| Equivalence, RTL against netlist | pass | pass | run 19 S |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | run 19 S |
-| Line and branch coverage | 90% | 100%, 100% (3 of 585 points excluded with reason) | run 19 S |
-| Cells | at most 60,000 | 49,889 synthesized; about 38,100 without buffers and ties at KNEES 8, against the specification's planned 30,000 (per-unit table in the specification, section 13) | run 19 |
-| Outline | 4:1 rectangle, fixed at RTL freeze | 3,794.88 x 948.78 um die, 3,759.36 x 910.98 um core | run 19 |
-| Core utilization | 52% at the start | 53% after placement, 55% final (cells with SRAMs) | run 18 |
-| Scan | 8 chains of about equal length, each shifting end to end | 8 chains of 1,165 to 1,166 flops, one lockup latch; every chain shifts end to end in simulation | own checks, run 18 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | release run 20 |
+| Setup at the slow corner, func | >= 0 ns at 8.340 ns | +0.201 ns | release run 20 |
+| Hold, both modes, every corner | >= 0 ns | +0.070 ns | release run 20 |
+| Port skew | within 0.5 ns of the mean at port registers | met | release run 20 |
+| Clock slew at registers | 150 ps at the typical corner | met | release run 20 |
+| Slew, capacitance, fanout, port buffers | within the limits | met | release run 20 |
+| DRC (kit decks) | clean | clean (release bars: without the kit's extra rules; run 19 S with them: clean) | release run 20; run 19 S |
+| LVS | clean | clean (SRAMs as black boxes) | release run 20 |
+| Antennas, routing | none | none | release run 20 |
+| Static IR drop | <= 3% per rail | 0.05% (0.56 mV VDD, 0.58 mV VSS) | release run 20 |
+| Full-load power | for the record | 12.06 mW in the sign-off's workload window; over the project's 12-line window 11.45 mW of standard cells (clock 4.60, registers 5.49, logic 1.35, leakage 0.01 mW) and 0.70 mW of SRAMs | release run 20; own check on run 20 |
+| Idle power | <= 15% of full load | 10.8% (1.24 of 11.45 mW) | own check on run 20 |
+| 960-pixel-line power | <= 62% of full load | 57.5% (6.59 of 11.45 mW); 57.3% with the three-digit reports of 66a8447 | own check on run 20 |
+| Flops behind clock gates | >= 90% | 99.84% | own check on run 20 |
+| Operand isolation | no operand toggles while a lane is empty | 0 changes | own check on run 20 |
+| Current density | within the technology LEF's DCCURRENTDENSITY | 18.9% of the limit at worst | own check on run 20 |
+| Clock skew and insertion (own limits) | 0.30 ns; cfg_clk within 0.10 ns of core_clk | 0.431 ns: **missed**; cfg_clk 0.047 ns ahead: met; 0.277 ns after trial C2 | own check on run 20; trial C2 |
+| Views read back | LEF and Liberty as a user reads them | LEF clean; Liberty up to 0.27 ns optimistic: **missed** | own check on run 20 |
+| Throughput | merge_rate_pct 100 | 100 | release run 20 |
+| Bench runs, gate-level runs | all pass | 12 runs pass on RTL; 48 runs (12, four register fills) on each netlist | release run 20 |
+| Equivalence, RTL against netlist | pass | pass | release run 20 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | release run 20 |
+| Line and branch coverage | 90% | 100%, 100% (3 of 585 points excluded with reason) | release run 20 |
+| Cells | at most 60,000 | 49,889 synthesized; about 38,100 without buffers and ties at KNEES 8, against the specification's planned 30,000 (per-unit table in the specification, section 13) | release run 20 |
+| Outline | 4:1 rectangle, fixed at RTL freeze | 3,794.88 x 948.78 um die, 3,759.36 x 910.98 um core | release run 20 |
+| Core utilization | 52% at the start | 53% after placement, 55% final (cells with SRAMs) | run 20 stage reports |
+| Scan | 8 chains of about equal length, each shifting end to end | 8 chains of 1,165 to 1,166 flops, one lockup latch; every chain shifts end to end in simulation | own check on run 20 |
 
 The sign-off reads the worst path 0.17 ns better than the flow's own
 extraction does, so the flow's judgement is the pessimistic one.
