@@ -37,10 +37,9 @@ with these figures: setup +0.201 ns and hold +0.070 ns (both modes, every
 corner), 12.06 mW at the typical corner in the sign-off's workload window,
 49,889 synthesized cells, cell area 1,030,100 um2 without the SRAMs, wire
 length 3.71 m. The release bars leave out the kit's extra DRC rules and the
-density check for a block of over 10,000 cells; ``make signoff``'s own run
-(run 20 S) runs them, and its verdict is in ``runs/15_clean_checkout.rst``.
-Run 19 S, the same layout from commit 5bc7ab1, passed every check of the
-whole run but the record (29 passed), DRC with the extra rules among them.
+density check for a block of over 10,000 cells; ``make signoff``'s own
+whole run (run 20 S) runs them, and ended ``SIGNOFF PASS whinchat_hdr: 30
+passed`` too (DRC 6,664 s).
 
 Signed off at ``whinchat_hdr``: the testbench on RTL and both netlists,
 coverage, mutants, equivalence, crossings, structure, setup and hold in

@@ -171,8 +171,16 @@ It ended at 19:08::
 
 Every check passed, slack (42 of 42), clocks, electrical, DRC, LVS, IR
 drop, bench, gate-level runs, coverage, mutants and the record among them.
-The whole run of ``make signoff`` (run 20 S) runs the kit's extra DRC rules
-as well; its verdict follows below when it has ended.
+The whole run of ``make signoff`` (run 20 S), which runs the kit's extra
+DRC rules as well, ended at 20:24::
+
+    PASS  drc          3 of 3 items passed, 6664 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS whinchat_hdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make signoff`` then runs the project's own checks, of which two fail as
+listed below, so the target's own exit status is not zero although the
+sign-off passed.
 
 The project's own checks ran on run 20's build beside the two sign-off
 runs (``make views``, then ``make -k checks-rtl checks-placed

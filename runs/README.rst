@@ -324,6 +324,16 @@ predates the LINE_BEATS clamp of b7f1a1a.
      - 0
      - 0 (router)
      - 1,873,775 (with SRAMs)
+   * - 20 S
+     - b7f1a1a
+     - whole sign-off of run 20 inside ``make signoff``: SIGNOFF PASS, 30
+       passed
+     - +0.201
+     - 0
+     - +0.070
+     - 0
+     - 0 (kit decks with extra rules)
+     - 1,030,100
    * - 20 R
      - b7f1a1a
      - ``signoff run --release`` on run 20: SIGNOFF PASS, 30 passed

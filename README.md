@@ -23,9 +23,8 @@ run, `signoff run --release` on the final database of run 20 (`make
 signoff` from a clean checkout of 66a8447), ended `SIGNOFF PASS
 whinchat_hdr: 30 passed`. The release notes are `doc/release_notes.rst`.
 The whole `signoff run` inside that `make signoff` (run 20 S, which also
-runs the kit's extra DRC rules) was still running when this was written;
-run 19 S, the same layout from commit 5bc7ab1, passed every check of it but
-the record, which then still held older figures.
+runs the kit's extra DRC rules) ended `SIGNOFF PASS whinchat_hdr: 30
+passed` as well.
 
 Two of the project's own checks fail, each with its figure and cause in
 `signoff/pending`:
@@ -56,13 +55,13 @@ run 20's build, unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | release run 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, in the release run and in `make signoff`'s whole run | release run 20; run 20 S |
 | Setup at the slow corner, func | >= 0 ns at 8.340 ns | +0.201 ns | release run 20 |
 | Hold, both modes, every corner | >= 0 ns | +0.070 ns | release run 20 |
 | Port skew | within 0.5 ns of the mean at port registers | met | release run 20 |
 | Clock slew at registers | 150 ps at the typical corner | met | release run 20 |
 | Slew, capacitance, fanout, port buffers | within the limits | met | release run 20 |
-| DRC (kit decks) | clean | clean (release bars: without the kit's extra rules; run 19 S with them: clean) | release run 20; run 19 S |
+| DRC (kit decks) | clean | clean, with the kit's extra rules in run 20 S (the release bars leave them out) | release run 20; run 20 S |
 | LVS | clean | clean (SRAMs as black boxes) | release run 20 |
 | Antennas, routing | none | none | release run 20 |
 | Static IR drop | <= 3% per rail | 0.05% (0.56 mV VDD, 0.58 mV VSS) | release run 20 |
