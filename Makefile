@@ -25,6 +25,7 @@ CTS_ODB       = $(BUILD)/cts/4_cts.odb
 GRT_ODB       = $(BUILD)/grt/5_1_grt.odb
 ROUTE_ODB     = $(BUILD)/route/5_route.odb
 EXTRACT_SPEF  = $(BUILD)/extract/slow.spef
+CLOCK_ECO_ODB = $(BUILD)/clock_eco/5_clock_eco.odb
 ECO_ODB       = $(BUILD)/eco/5_eco.odb
 FINAL_ODB     = $(BUILD)/final/6_final.odb
 STAMPS        = $(BUILD)/stamps
@@ -35,7 +36,7 @@ FUNC_SDC  = constraints/func.sdc
 # save_image needs a display server, and the offscreen one serves
 OPENROAD = BUILD_DIR=$(abspath $(BUILD)) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all synth floorplan pdn place scan cts grt route extract eco final views test signoff early clean check-floorplan check-floorplan-fault clock-picture
+.PHONY: all synth floorplan pdn place scan cts grt route extract clock-eco eco final views test signoff early clean check-floorplan check-floorplan-fault clock-picture
 
 all: final
 
@@ -70,6 +71,7 @@ cts:       $(CTS_ODB)
 grt:       $(GRT_ODB)
 route:     $(ROUTE_ODB)
 extract:   $(EXTRACT_SPEF)
+clock-eco: $(CLOCK_ECO_ODB)
 eco:       $(ECO_ODB)
 final:     $(FINAL_ODB)
 
@@ -104,6 +106,9 @@ $(STAMPS)/synth.sha: FORCE
 $(STAMPS)/final.sha: FORCE
 	$(call content_stamp,flow/final.tcl flow/layout_picture.py $(STAGE_DEPENDENCIES))
 
+$(STAMPS)/clock_eco.sha: FORCE
+	$(call content_stamp,flow/clock_eco.tcl flow/extract.tcl $(STAGE_DEPENDENCIES))
+
 $(STAMPS)/eco.sha: FORCE
 	$(call content_stamp,flow/eco.tcl flow/eco.sh flow/judge.tcl flow/extract.tcl $(STAGE_DEPENDENCIES))
 
@@ -133,12 +138,22 @@ $(EXTRACT_SPEF): $(ROUTE_ODB) $(STAMPS)/extract.sha
 	EXTRACT_ODB=$< EXTRACT_DIR=$(dir $@) $(OPENROAD) flow/extract.tcl > $(dir $@)extract.log 2>&1
 	test -f $@
 
-# Rounds are judged on their own extraction and stop when one gains
-# nothing (flow/eco.sh).
-$(ECO_ODB): $(ROUTE_ODB) $(EXTRACT_SPEF) $(STAMPS)/eco.sha
+# The clock is balanced again on the extraction, and the result is
+# extracted afresh for the timing ECO.
+$(CLOCK_ECO_ODB): $(ROUTE_ODB) $(EXTRACT_SPEF) $(STAMPS)/clock_eco.sha
 	rm -rf $(dir $@)
 	mkdir -p $(dir $@)
-	BUILD_DIR=$(abspath $(BUILD)) ECO_ROUTE=$< ECO_EXTRACT=$(dir $(word 2,$^)) ECO_OUT=$(dir $@) flow/eco.sh 2>&1 | tee $(@:.odb=.log)
+	CLOCK_ECO_LAYOUT=$< CLOCK_ECO_PARASITICS=$(dir $(word 2,$^)) CLOCK_ECO_DIR=$(dir $@) $(OPENROAD) flow/clock_eco.tcl 2>&1 | tee $(@:.odb=.log)
+	test -f $@
+	EXTRACT_ODB=$@ EXTRACT_DIR=$(dir $@) $(OPENROAD) flow/extract.tcl > $(dir $@)extract.log 2>&1
+	test -f $(dir $@)slow.spef
+
+# Rounds are judged on their own extraction and stop when one gains
+# nothing (flow/eco.sh).
+$(ECO_ODB): $(CLOCK_ECO_ODB) $(STAMPS)/eco.sha
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	BUILD_DIR=$(abspath $(BUILD)) ECO_ROUTE=$< ECO_EXTRACT=$(dir $<) ECO_OUT=$(dir $@) flow/eco.sh 2>&1 | tee $(@:.odb=.log)
 	test -f $@
 
 # ------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # clock_correlation.tcl: clock arrivals, estimate against extraction
 # ------------------------------------------------------------------
 
-# usage: CORR_ODB=routed.odb CORR_SPEF=DIR CORR_OUT=FILE openroad -exit -no_init flow/clock_correlation.tcl
+# usage: CORR_ODB=routed.odb CORR_SPEF=DIR CORR_OUT=FILE [CORR_CLOCK_RC="0.55 0.155"] openroad -exit -no_init flow/clock_correlation.tcl
 #
 # A diagnostic of the tree stage's wire model, not a check. Every register
 # clock pin's arrival at the slow corner is read twice on one routed
@@ -33,6 +33,11 @@ proc net_cap {name} {
     return [expr {[$net wire_capacitance [sta::find_scene slow] max] * 1e15}]
 }
 
+# optional clock wire model for the estimate, "ohm/um fF/um" at slow
+if {[info exists ::env(CORR_CLOCK_RC)]} {
+    lassign $::env(CORR_CLOCK_RC) res cap
+    set_wire_rc -corner slow -clock -resistance [expr {$res * 1e-3}] -capacitance [expr {$cap * 1e-3}]
+}
 estimate_parasitics -placement
 set estimate [arrivals]
 set leaf_nets [dict create]
@@ -51,6 +56,7 @@ set extracted [arrivals]
 set out [open $::env(CORR_OUT) w]
 puts $out "# leaf net, driver cell, registers, half perimeter of its pins um, wire cap fF estimate and extracted, mean arrival ns estimate and extracted, difference"
 set bins [dict create]
+set units [dict create]
 set all {}
 dict for {name pins} $leaf_nets {
     set est_sum 0.0
@@ -79,6 +85,7 @@ dict for {name pins} $leaf_nets {
     lappend all $difference
     puts $out [format "%s %s %d %.1f %.2f %.2f %.4f %.4f %+.4f" $name $driver $n $length \
         [dict get $cap_estimate $name] [net_cap $name] [expr {$est_sum / $n}] [expr {$ext_sum / $n}] $difference]
+    dict lappend units [lindex [split [lindex $pins 0] .] 0] $difference
     set bin [expr {$length < 100 ? "0-100" : $length < 200 ? "100-200" : $length < 400 ? "200-400" : "400+"}]
     dict lappend bins $bin $difference
 }
@@ -89,6 +96,27 @@ foreach bin {0-100 100-200 200-400 400+} {
     set values [lsort -real [dict get $bins $bin]]
     puts $out [format "%-8s %5d %+.3f %+.3f %+.3f" $bin [llength $values] \
         [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values 0] [lindex $values end]]
+}
+puts $out ""
+puts $out "# unit, leaf nets, mean and range of the extracted minus estimated arrival (ns)"
+foreach unit [lsort [dict keys $units]] {
+    set values [lsort -real [dict get $units $unit]]
+    puts $out [format "%-20s %5d %+.3f %+.3f %+.3f" $unit [llength $values] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values 0] [lindex $values end]]
+}
+puts $out ""
+foreach {label set} [list estimate $estimate extracted $extracted] {
+    set values [lsort -real [dict values $set]]
+    puts $out [format "# register arrivals, %s: %.3f to %.3f ns, spread %.3f ns" $label [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+}
+puts $out ""
+puts $out "# histogram of extracted register arrivals, 25 ps bins: bin start ns, registers"
+set histogram [dict create]
+foreach value [dict values $extracted] {
+    dict incr histogram [expr {int(floor($value / 0.025))}]
+}
+foreach bin [lsort -integer [dict keys $histogram]] {
+    puts $out [format "%.3f %6d" [expr {$bin * 0.025}] [dict get $histogram $bin]]
 }
 set values [lsort -real $all]
 puts $out [format "%-8s %5d %+.3f %+.3f %+.3f" all [llength $values] \

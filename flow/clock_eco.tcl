@@ -2,28 +2,6 @@
 # clock_eco.tcl: clock balance on the extracted routed layout
 # ------------------------------------------------------------------
 
-# usage: CLOCK_ECO_LAYOUT=DB CLOCK_ECO_PARASITICS=DIR CLOCK_ECO_DIR=OUT
-#        [CLOCK_ECO_WINDOW=0.27] openroad -exit -no_init flow/clock_eco.tcl
-#
-# A trial stage, not yet part of make's flow. The tree stage balances the
-# registers on placement estimates, which read every leaf net 0.04 to
-# 0.29 ns late against the extraction, unevenly (run 18), so the core_clk
-# registers spread over 0.45 ns after extraction against the project's
-# 0.30 ns. This stage reads each core_clk register's late arrival at the
-# slow corner from the extraction, as the project's clock-tree check does,
-# and moves the tails into a window:
-#
-#   1. a unit whose registers all lie late loses balance stages ahead of
-#      its unit gate, as many as bring its latest register down to the
-#      latest register of any other unit;
-#   2. a leaf net whose earliest register lies before the window gets
-#      sg13g2_buf_2 stages ahead of its driver, as many as its latest
-#      register allows.
-#
-# Stage delays are measured on the extraction. The changed nets are
-# routed again, as in the ECO stage (flow/eco.tcl), and the layout is
-# written to OUT/5_clock_eco.odb, to be extracted and timed afresh.
-
 set ::clock_tree_built 1
 source flow/setup.tcl
 open_stage $::env(CLOCK_ECO_LAYOUT)
@@ -31,7 +9,6 @@ set_propagated_clock [all_clocks]
 
 set block   [ord::get_db_block]
 set out     $::env(CLOCK_ECO_DIR)
-set window  [expr {[info exists ::env(CLOCK_ECO_WINDOW)] ? $::env(CLOCK_ECO_WINDOW) : 0.27}]
 set report  [open $out/clock_eco.rpt w]
 
 proc note {label value} {
@@ -131,6 +108,19 @@ note "balance stage delay, slow, extracted" [format "%.3f ns (mean of %d)" $stag
 
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+
+# The project's limit is 0.30 ns. The window keeps 0.03 ns for the timing
+# ECO and the fresh extraction after this stage.
+set window 0.27
+
+# Nothing to do within the window
+if {[lindex $values end] - [lindex $values 0] <= $window} {
+    note "result" [format "spread %.3f ns within the window of %.3f ns, layout unchanged" \
+        [expr {[lindex $values end] - [lindex $values 0]}] $window]
+    close $report
+    file copy -force $::env(CLOCK_ECO_LAYOUT) $out/5_clock_eco.odb
+    exit
+}
 
 # ------------------------------------------------------------------
 # 1. Late units lose balance stages ahead of their unit gate

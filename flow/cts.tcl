@@ -343,15 +343,29 @@ clock_tree_synthesis \
     -apply_ndr                    none
 note "leaf tree buffers" [expr {[llength [$block getInsts]] - $before}]
 
+# The builder leaves a unit gate's output unbuffered when its sinks are
+# stage gates, and an sg13g2_slgcp_1 driving them over their spread gave
+# 0.95 ns of slew after extraction (run 13). Every gate that drives other
+# gates therefore first drives one sg13g2_buf_8 beside it. Run 20 applied
+# this only where the net was split as well, so u_compander1's unit gate,
+# with exactly eight loads, drove them itself at 0.81 ns of slew.
+set gate_buffers 0
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_gate [$driver getInst]] || [[$driver getMTerm] getName] ne "GCLK"} continue
+    set loads [loads_of $net]
+    set drives_gates 0
+    foreach iterm $loads {
+        if {[is_gate [$iterm getInst]]} { set drives_gates 1 }
+    }
+    if {!$drives_gates} continue
+    lassign [iterm_xy $driver] x y
+    buffer_loads $net $loads sg13g2_buf_8 $x $y clk_gate_out_[incr gate_buffers]
+}
+
 # The builder can leave a net with more than 8 loads. Its loads are split
 # by place into groups of 8, each behind a buffer of its own.
-#
-# The builder leaves a unit gate's output unbuffered when its sinks are
-# stage gates, and an sg13g2_slgcp_1 driving the split buffers over their
-# spread gave 0.95 ns of slew after extraction (run 13). Such a gate first
-# drives one sg13g2_buf_8 beside it, whose net is then split.
 set split_buffers 0
-set gate_buffers 0
 for {set round 0} {$round < 3} {incr round} {
     set split 0
     foreach net [$block getNets] {
@@ -758,6 +772,24 @@ foreach inst [$block getInsts] {
 }
 note "clock buffers (all)" $tree
 note "of them balance delay" $balance
+
+# Slew at every gate output
+set gate_slews {}
+foreach inst [$block getInsts] {
+    if {![is_gate $inst]} continue
+    set pin [get_pins [$inst getName]/GCLK]
+    lappend gate_slews [list [get_property $pin slew_max] [llength [loads_of [[$inst findITerm GCLK] getNet]]] [$inst getName]]
+}
+set gate_slews [lsort -real -decreasing -index 0 $gate_slews]
+set slew_file [open $reports/gate_slew.rpt w]
+puts $slew_file "# clock gate output slew, worst corner (slow), placement estimate"
+puts $slew_file [format "%-10s %-6s %s" "slew ns" loads gate]
+foreach entry $gate_slews {
+    puts $slew_file [format "%-10.3f %-6d %s" {*}$entry]
+}
+close $slew_file
+note "clock gate outputs" [format "%d, slew %.3f to %.3f ns" [llength $gate_slews] \
+    [lindex $gate_slews end 0] [lindex $gate_slews 0 0]]
 close $report
 
 sta::redirect_file_append_begin $reports/cts.rpt
