@@ -348,12 +348,18 @@ register group, and nothing above them, with clusters of at most eight sinks
 (the kit's fanout limit, which holds on clock nets too) and sg13g2_buf_4
 throughout. It neither buffers the trunk again nor balances the gates against
 each other, so it puts no delay ahead of any gate. It leaves a unit gate's
-output unbuffered where the sinks are stage gates, and the tree stage then
-splits such a net into groups of at most eight, each behind an sg13g2_buf_4,
-by halving the loads along the longer side of their extent until each part
-is small enough. A gate first drives one sg13g2_buf_8 placed beside it,
-because an sg13g2_slgcp_1 driving the spread group buffers gave 0.95 ns of
-slew after extraction in run 13.
+output unbuffered where the sinks are stage gates. Every gate that drives
+other gates therefore first drives one sg13g2_buf_8 placed beside it,
+because an sg13g2_slgcp_1 driving its spread loads gave 0.95 ns of slew
+after extraction in run 13. Up to run 20 this buffer went in only where the
+net was also split, so u_compander1's unit gate, which drives exactly eight
+loads, drove them itself at 0.81 ns of slew and was the late tail of the
+extracted skew. The rule now holds for every gate found by query, and the
+tree stage writes the slew at every gate output to ``gate_slew.rpt`` (trial
+t22a: 0.041 to 0.170 ns over 276 gates, u_compander1's unit gate 0.074 ns).
+A net with more than eight loads is then split into groups of at most
+eight, each behind an sg13g2_buf_4, by halving the loads along the longer
+side of their extent until each part is small enough.
 
 A gate's registers can lie far apart, and the builder then leaves leaf nets
 of up to eight registers spanning up to 1 mm, with up to 0.42 ns of clock
@@ -435,7 +441,40 @@ core_clk, with the same target. The two clocks' mean arrivals are reported
 by the tree stage and checked on the extracted layout by the project's
 clock-tree script.
 
-10.5 Repair after the tree
+10.5 Wire model of the balance
+-------------------------------
+
+The balance reads clock arrivals on placement estimates with the
+platform's clock wire (2.49 ohm/um and 0.145 fF/um). That is about five
+times the kit's sheet resistance on Metal2 to Metal5, and every register
+reads 0.05 to 0.30 ns later than after extraction. What matters to the
+balance is not that offset but how much it differs between leaf nets. Run
+20's routed layout was timed with several wire models at the slow corner,
+and each leaf net's mean register arrival compared with the extraction
+(``flow/clock_correlation.tcl`` and the same reading on the global-route
+database, runs/16_clock_balance.rst). The following table gives the
+extracted minus estimated arrival over its 2,118 leaf nets.
+
+=====================================  ========  ================  ========
+Estimate                               Mean      Range             Std dev
+                                       (ns)      (ns)              (ns)
+=====================================  ========  ================  ========
+placement, platform clock wire         -0.192    -0.304 to -0.046  0.039
+placement, 1.2 ohm/um, 0.155 fF/um     -0.005    -0.148 to +0.125  0.055
+placement, 0.55 ohm/um, 0.155 fF/um    +0.111    -0.048 to +0.271  0.073
+global routes, platform layer values   +0.085    -0.147 to +0.283  0.113
+global routes, 0.515 ohm/um            +0.179    -0.047 to +0.384  0.118
+=====================================  ========  ================  ========
+
+The platform's clock wire varies least between leaf nets, and the sign-off
+sheet resistance, with placement estimates or on global routes, spreads the
+error two to three times wider, so the balance keeps the platform's model.
+Its outliers were u_compander1 (0.11 ns later than the rest after
+extraction, from the unbuffered unit gate of section 10.1) and a few leaf
+nets at the ends of long branches. What the estimate cannot reach is
+balanced on the extraction after routing (section 11.2).
+
+10.6 Repair after the tree
 --------------------------
 
 After the trees, the constraints are read again with the tree in place, so
@@ -530,6 +569,34 @@ negative worst setup and hold slacks rises by more than 5 ps, and the first
 round that gains nothing ends the stage with the best layout so far, as
 does a round that stops with an error, which ``eco.rpt`` then names. Up to
 three rounds are run, and ``eco.rpt`` lists each round's figures.
+
+11.2 Clock balance on the extraction
+------------------------------------
+
+The clock-eco stage (``flow/clock_eco.tcl``) runs between the extraction of
+the routed layout and the timing ECO. It reads every core_clk register's
+late clock arrival at the slow corner from the extraction, as the project's
+clock-tree check does, and the delay of one balance stage (sg13g2_buf_2
+driving one load) as the mean over the layout's balance stages. Where the
+registers already lie within a window of 0.27 ns, the layout is passed on
+unchanged. The window keeps 0.03 ns of the project's 0.30 ns limit for the
+timing ECO and the fresh extraction that follow. Otherwise the stage makes
+two moves:
+
+1. The unit whose latest register lies latest loses balance stages ahead
+   of its unit gate, as many as bring that register down to the latest
+   register of any other unit. The window's upper edge is then that unit's
+   latest register.
+2. Every leaf net whose earliest register lies before the window gets
+   sg13g2_buf_2 stages ahead of its driver, as many as it lacks, but no more
+   than its own latest register leaves room for. Where a gate drives the
+   registers, the first stage is an sg13g2_buf_4 after the gate.
+
+New cells are legalized with every other cell locked, the changed nets lose
+their wires and are routed again incrementally with antenna repair, as in
+the timing ECO, and the layout is extracted afresh for the timing ECO
+(section 11.1), which judges it on its own wires. The stage writes its
+figures to ``clock_eco.rpt``.
 
 12 Hand-off views
 =================

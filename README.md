@@ -18,34 +18,34 @@ them.
 
 ## Status
 
-**Release 1.0 (tag `v1.0`, commit 66a8447) is signed off:** its release
-run, `signoff run --release` on the final database of run 20 (`make
-signoff` from a clean checkout of 66a8447), ended `SIGNOFF PASS
-whinchat_hdr: 30 passed`. The release notes are `doc/release_notes.rst`.
-The whole `signoff run` inside that `make signoff` (run 20 S, which also
-runs the kit's extra DRC rules) ended `SIGNOFF PASS whinchat_hdr: 30
-passed` as well.
-
-Two of the project's own checks fail, each with its figure and cause in
-`signoff/pending`:
+**Not yet signed off in full.** Release 1.0 is commit 66a8447 (a `v1.0`
+tag was made only in a local checkout and is not in this repository). Its
+release run, `signoff run --release` on the final database of run 20
+(`make signoff` from a clean checkout of 66a8447), ended `SIGNOFF PASS
+whinchat_hdr: 30 passed`, and so did the whole `signoff run` inside that
+`make signoff` (run 20 S, with the kit's extra DRC rules). The release
+notes are `doc/release_notes.rst`. But `make signoff` itself exited
+non-zero, because two of the project's own checks fail, each with its
+figure and cause in `signoff/pending`:
 
 - the project's clock skew limit on the extracted layout: core_clk
   registers spread over 0.431 ns against 0.30 ns (cfg_clk within 0.047 ns
-  of core_clk passes), because the tree stage balances on placement
-  estimates that read every leaf net 0.04 to 0.29 ns late. A balance round
-  on the extraction (`flow/clock_eco.tcl`, trial C2) brought it to 0.277 ns
-  and is not yet a stage of the flow;
+  of core_clk passes);
 - the Liberty views are optimistic at the ports by up to 0.27 ns at the slow
-  corner against the netlist with its SPEF (`make check-views`); the
-  integration notes, section 10, give the margin to keep, or the ports are
-  timed flat.
+  corner against the netlist with its SPEF (`make check-views`).
+
+Release 1.1 is in progress on the same frozen RTL: the tree stage now
+buffers every gate that drives gates, and the clock balance on the
+extraction is a stage of make's flow (`make clock-eco`, physical design
+document, sections 10 and 11). Its figures are not in the tables below
+until its `make signoff` has run.
 
 Closed: the specification and its documents; the frozen RTL (b7f1a1a) and
 outline; the bench with every run passing on RTL, the synthesized and the
 final netlist; coverage and mutant bars; constraints for the func and shift
 modes; the flow from synthesis to GDS with a designed clock distribution;
 every check of the sign-off; idle and 960-pixel power on the extracted
-layout; the hand-off views, their read-back and the integration notes.
+layout; the LEF abstract and its read-back. Open: the two own checks above.
 
 ## Targets and results
 
@@ -105,7 +105,7 @@ The project needs these installed tools:
 | Command | What it does |
 |---|---|
 | `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants, model tests, the flow through scan stitching with its checks, and `signoff run --early` |
-| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `extract`, `eco`, `final` | one flow stage each, from the previous stage's database |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `extract`, `clock-eco`, `eco`, `final` | one flow stage each, from the previous stage's database |
 | `make views` | hand-off views: GDS, LEF abstract, netlist, SDC, and Liberty and SPEF at the slow, typical and fast corners |
 | `make signoff` | every stage to GDS, then the whole `signoff run` and the project's own checks |
 | `make checks-rtl`, `checks-placed`, `checks-routed` | the project's own checks, each with its bad-input run |
