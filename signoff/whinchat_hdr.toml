@@ -1033,6 +1033,19 @@ names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_aw
 reason = "the AXI4-Lite slave decodes word addresses, so byte address bits 1:0 are not used"
 
 # ------------------------------------------------------------------
+# Extra bench
+# ------------------------------------------------------------------
+
+# The top-level bench with a monitor bound to the tile encoder's unit gate
+# cell, which the sign-off bench may not reach. It runs only where the
+# design keeps its gate cell instances, so not on the gate-level netlists.
+[[extra_bench]]
+top      = "whinchat_hdr_tb"
+files    = ["tb/whinchat_hdr_tb_pkg.sv", "tb/clock_gate_monitor.sv", "tb/axi_write_memory.sv",
+            "tb/whinchat_hdr_tb.sv"]
+plusargs = ["+test=idle", "+test=workload"]
+
+# ------------------------------------------------------------------
 # Coverage exclusions
 # ------------------------------------------------------------------
 

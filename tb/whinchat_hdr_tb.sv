@@ -776,6 +776,86 @@ module whinchat_hdr_tb;
   end
 
   // ----------------------------------------------------------------
+  // Tile encoder unit gate
+  // ----------------------------------------------------------------
+
+  localparam int GATE_CLOSE_CYCLES = 64;
+
+  bit     port_line_open    = 0;
+  bit     port_short_open   = 0;
+  longint short_work_end    = 0;
+  bit     gate_quiet_before = 0;
+  longint gate_edges_before = 0;
+  longint gate_quiet_cycles = 0;
+  longint gate_open_cycles  = 0;
+  longint gate_latest_edge  = -1;
+
+  // A short line keeps the encoder busy for its full width even when it is
+  // cut, because its pass fills the rest of the row. Passes that the model
+  // starts, flushes included, end at encoder_busy_until.
+  always @(posedge core_clk) begin
+    bit     flush_due;
+    bit     judged;
+    bit     quiet;
+    longint edges;
+    longint work_end;
+    edges = encoder_gate_edges;
+    if (!reset_applied || !core_rst_n || test_mode) begin
+      port_line_open  = 0;
+      port_short_open = 0;
+      short_work_end  = cycle;
+    end else if (s_axis_tvalid) begin
+      if (!port_line_open) begin
+        port_line_open  = 1;
+        port_short_open = s_axis_tuser[0];
+        if (port_short_open && short_work_end < cycle + 16 * active.line_tiles)
+          short_work_end = cycle + 16 * active.line_tiles;
+      end
+      if (s_axis_tlast) begin
+        if (port_short_open && short_work_end < cycle)
+          short_work_end = cycle;
+        port_line_open  = 0;
+        port_short_open = 0;
+      end
+    end
+
+    // a pending row may start its flush a few cycles before the model does
+    work_end  = short_work_end > encoder_busy_until ? short_work_end : encoder_busy_until;
+    flush_due = pending_valid && cycle - last_beat_cycle >= FLUSH_IDLE_CYCLES - 16;
+    judged    = reset_applied && core_rst_n && !test_mode && !port_short_open && !flush_due;
+    quiet     = judged && cycle >= work_end + GATE_CLOSE_CYCLES;
+
+    if (judged && edges != gate_edges_before && cycle - work_end > gate_latest_edge)
+      gate_latest_edge = cycle - work_end;
+    if (quiet && gate_quiet_before) begin
+      gate_quiet_cycles++;
+      if (edges != gate_edges_before) begin
+        gate_open_cycles++;
+        if (gate_open_cycles <= 5)
+          fail($sformatf("tile encoder unit gate passed a clock edge %0d cycles after the encoder's work ended",
+                         cycle - work_end));
+      end
+    end
+    gate_quiet_before = quiet;
+    gate_edges_before = edges;
+  end
+
+  // Only the extra bench binds the gate monitor, and the flattened
+  // gate-level netlists hold no gate cell for it, so elsewhere the check is
+  // off. Gate cells without the encoder's unit gate mean the check cannot
+  // run, which fails.
+  task automatic report_encoder_gate();
+    if (gate_cells == 0) begin
+      $display("tile encoder unit gate: no gate monitor in this build, gate check off");
+    end else if (encoder_gate_cells != 1) begin
+      fail($sformatf("%0d clock gate cells named %s among %0d", encoder_gate_cells, encoder_gate_name, gate_cells));
+    end else begin
+      $display("tile encoder unit gate: %0d cycles judged idle, %0d with a clock edge; latest edge %0d cycles after work ended",
+               gate_quiet_cycles, gate_open_cycles, gate_latest_edge);
+    end
+  endtask
+
+  // ----------------------------------------------------------------
   // Record and pair stream checks
   // ----------------------------------------------------------------
 
@@ -2222,6 +2302,7 @@ module whinchat_hdr_tb;
       fail("AXI4 transfers still open at the end of the run");
     if (pass_count != 0)
       fail($sformatf("%0d expected records never written", pass_count));
+    report_encoder_gate();
     finish_run();
   end
 

@@ -356,6 +356,22 @@ package whinchat_hdr_tb_pkg;
   endfunction
 
   // ----------------------------------------------------------------
+  // Clock gate monitors
+  // ----------------------------------------------------------------
+
+  string  encoder_gate_name  = "u_tile_encoder.u_unit_gate";
+  int     gate_cells         = 0;
+  int     encoder_gate_cells = 0;
+  longint encoder_gate_edges = 0;
+
+  function automatic bit path_contains(input string path, input string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  // ----------------------------------------------------------------
   // Tile stream decoder
   // ----------------------------------------------------------------
 
