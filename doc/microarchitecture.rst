@@ -121,3 +121,31 @@ idle timer gate and the SRAM clock pins stay on the free-running clocks, so
 the ungated part of the tree is small at idle. Multiplier operand registers
 load only on a valid sample. An SRAM read is requested in one cycle, its data is
 captured at the pin at the next edge, and it is used in the cycle after that.
+
+3.1 Tile encoder unit gate
+--------------------------
+
+The tile encoder's unit gate (``u_tile_encoder.u_unit_gate``) is closed
+whenever the encoder has no work, as the enable rule of the specification,
+section 12, requires. This keeps the encoder's flops and their part of the
+clock tree still at idle. The encoder's work starts and ends with the events
+in the table below, where W is LINE_BEATS of the line.
+
+==========================================  ===================================================
+Event                                       The encoder's work lasts until
+==========================================  ===================================================
+First beat of a short line at s_axis        W cycles after that beat, or the line's last beat
+                                            if that is later
+Flush of a pending row                      W cycles after the flush starts (specification,
+                                            section 8.6)
+core_rst_n asserted                         the reset ends all work at once
+==========================================  ===================================================
+
+A short line that is cut still counts for W cycles, because its pass fills
+the rest of the row. From 64 core cycles after the encoder's work has ended
+until the next short line starts or a pending row becomes due for its flush,
+the gate passes no clock edge. It therefore stays closed through long lines,
+register accesses and idle time with the clock running. The 64 cycles cover
+the fixed depth of the merge lanes, the companders, the encoder and the bit
+packer, and are about 2% of a line time. test_mode opens the gate, as it
+opens every gate.
