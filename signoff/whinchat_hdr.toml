@@ -1036,14 +1036,15 @@ reason = "the AXI4-Lite slave decodes word addresses, so byte address bits 1:0 a
 # Extra bench
 # ------------------------------------------------------------------
 
-# The top-level bench with a monitor bound to the tile encoder's unit gate
-# cell, which the sign-off bench may not reach. It runs only where the
-# design keeps its gate cell instances, so not on the gate-level netlists.
+# The top-level bench with monitors bound to the tile encoder's unit gate
+# cell and to the backlog SRAM macro, which the sign-off bench may not
+# reach. The sign-off runs it for coverage and mutants only, never on the
+# gate-level netlists, and leaves it out at a release.
 [[extra_bench]]
 top      = "whinchat_hdr_tb"
-files    = ["tb/whinchat_hdr_tb_pkg.sv", "tb/clock_gate_monitor.sv", "tb/axi_write_memory.sv",
-            "tb/whinchat_hdr_tb.sv"]
-plusargs = ["+test=idle", "+test=workload"]
+files    = ["tb/whinchat_hdr_tb_pkg.sv", "tb/clock_gate_monitor.sv", "tb/fifo_ram_monitor.sv",
+            "tb/axi_write_memory.sv", "tb/whinchat_hdr_tb.sv"]
+plusargs = ["+test=idle", "+test=workload", "+test=backpressure"]
 
 # ------------------------------------------------------------------
 # Coverage exclusions

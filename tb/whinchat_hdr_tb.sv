@@ -856,6 +856,28 @@ module whinchat_hdr_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Backlog SRAM words
+  // ----------------------------------------------------------------
+
+  always @(reset_applied or core_rst_n)
+    fifo_ram_watched = reset_applied && core_rst_n;
+
+  // Every backlog word is written once and read once. At the end of a run
+  // the backlog is empty, so no word may still be held.
+  task automatic report_fifo_ram();
+    if (fifo_ram_cells == 0) begin
+      $display("backlog SRAM: no SRAM monitor in this build, access check off");
+      return;
+    end
+    $display("backlog SRAM: %0d writes, %0d reads, %0d rewrites, %0d reads of empty words, %0d words held",
+             fifo_ram_writes, fifo_ram_reads, fifo_ram_rewrites, fifo_ram_unwritten_reads, fifo_ram_held);
+    if (fifo_ram_rewrites != 0 || fifo_ram_unwritten_reads != 0)
+      fail("backlog SRAM words written or read other than once each");
+    if (fifo_ram_held != 0)
+      fail($sformatf("%0d backlog SRAM words written and never read", fifo_ram_held));
+  endtask
+
+  // ----------------------------------------------------------------
   // Record and pair stream checks
   // ----------------------------------------------------------------
 
@@ -2303,6 +2325,7 @@ module whinchat_hdr_tb;
     if (pass_count != 0)
       fail($sformatf("%0d expected records never written", pass_count));
     report_encoder_gate();
+    report_fifo_ram();
     finish_run();
   end
 

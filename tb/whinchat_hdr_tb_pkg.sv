@@ -356,13 +356,21 @@ package whinchat_hdr_tb_pkg;
   endfunction
 
   // ----------------------------------------------------------------
-  // Clock gate monitors
+  // Clock gate and backlog SRAM monitors
   // ----------------------------------------------------------------
 
   string  encoder_gate_name  = "u_tile_encoder.u_unit_gate";
   int     gate_cells         = 0;
   int     encoder_gate_cells = 0;
   longint encoder_gate_edges = 0;
+
+  bit     fifo_ram_watched;
+  int     fifo_ram_cells           = 0;
+  longint fifo_ram_writes          = 0;
+  longint fifo_ram_reads           = 0;
+  longint fifo_ram_rewrites        = 0;
+  longint fifo_ram_unwritten_reads = 0;
+  int     fifo_ram_held            = 0;
 
   function automatic bit path_contains(input string path, input string part);
     for (int i = 0; i + part.len() <= path.len(); i++)
