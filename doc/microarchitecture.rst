@@ -149,3 +149,15 @@ register accesses and idle time with the clock running. The 64 cycles cover
 the fixed depth of the merge lanes, the companders, the encoder and the bit
 packer, and are about 2% of a line time. test_mode opens the gate, as it
 opens every gate.
+
+3.2 Backlog SRAM accesses
+-------------------------
+
+Each word of a burst that spills into the output FIFO SRAM
+(``u_write_master.u_fifo_ram``) is written exactly once and read exactly
+once for W, so a word costs two accesses of the single port, one write and
+one read, as the sharing of the port in the interface specification,
+section 4, assumes. A spill that gives the port to a read goes on at
+its next word and never writes a word again. A word is never read before it
+has been written. When the backlog is empty, every written word has been
+read. A core reset discards the backlog.
