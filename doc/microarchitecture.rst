@@ -150,7 +150,19 @@ the fixed depth of the merge lanes, the companders, the encoder and the bit
 packer, and are about 2% of a line time. test_mode opens the gate, as it
 opens every gate.
 
-3.2 Backlog SRAM accesses
+3.2 Burst slot word gates
+-------------------------
+
+Each 64-bit word register of a burst slot
+(``u_write_master.g_slot[s].g_word[i]``, 48 in all) sits behind its own
+clock_gate. Following the enable rule of the specification, section 12,
+that gate is open only in a cycle in which a coded word is taken into that
+register. Every word that the write master takes from the encoder enters
+exactly one slot word register once, and the length records count exactly
+these words. From the end of a core reset, the clock edges through the 48
+gates therefore equal the sum of the word counts of the records written.
+
+3.3 Backlog SRAM accesses
 -------------------------
 
 Each word of a burst that spills into the output FIFO SRAM

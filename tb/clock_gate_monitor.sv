@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// clock_gate_monitor.sv: gated clock edges of the encoder unit gate
+// clock_gate_monitor.sv: gated clock edges of watched gate cells
 // ------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -9,18 +9,27 @@ module clock_gate_monitor (
 );
   import whinchat_hdr_tb_pkg::*;
 
-  bit watched = 0;
+  bit encoder_unit = 0;
+  bit slot_word    = 0;
 
   initial begin
+    string path;
+    path = $sformatf("%m");
     gate_cells++;
-    watched = path_contains($sformatf("%m"), encoder_gate_name);
-    if (watched)
+    encoder_unit = path_contains(path, encoder_gate_name);
+    slot_word    = path_contains(path, "u_write_master.g_slot") && path_contains(path, "u_word_gate");
+    if (encoder_unit)
       encoder_gate_cells++;
+    if (slot_word)
+      slot_word_cells++;
   end
 
-  always @(posedge gated_clock)
-    if (watched)
+  always @(posedge gated_clock) begin
+    if (encoder_unit)
       encoder_gate_edges++;
+    if (slot_word)
+      slot_word_edges++;
+  end
 
 endmodule
 

@@ -856,6 +856,37 @@ module whinchat_hdr_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Burst slot word gates
+  // ----------------------------------------------------------------
+
+  localparam int SLOT_WORD_GATES = 48;
+
+  longint slot_word_base = 0;
+  longint record_words   = 0;
+
+  // test_mode opens every gate, and a core reset ends the passes whose
+  // records would count their words, so both counts restart at each release
+  always @(posedge core_rst_n) begin
+    slot_word_base = slot_word_edges;
+    record_words   = 0;
+  end
+
+  // Each word taken into the buffer clocks exactly one slot word register.
+  task automatic report_slot_words();
+    if (gate_cells == 0) begin
+      $display("burst slot word gates: no gate monitor in this build, gate check off");
+    end else if (slot_word_cells != SLOT_WORD_GATES) begin
+      fail($sformatf("%0d burst slot word gate cells found, expected %0d", slot_word_cells, SLOT_WORD_GATES));
+    end else begin
+      $display("burst slot word gates: %0d clock edges, %0d words in the records", slot_word_edges - slot_word_base,
+               record_words);
+      if (slot_word_edges - slot_word_base != record_words)
+        fail($sformatf("burst slot word gates passed %0d clock edges for %0d words taken",
+                       slot_word_edges - slot_word_base, record_words));
+    end
+  endtask
+
+  // ----------------------------------------------------------------
   // Backlog SRAM words
   // ----------------------------------------------------------------
 
@@ -967,6 +998,7 @@ module whinchat_hdr_tb;
       fail($sformatf("pair %0d record lacks the dropped bit", pass_pair[slot]));
     if (record[34])
       dropped_records++;
+    record_words += count;
     if (record[34] && pass_drop[slot] == DROP_MAY)
       err_model = err_model | ERR_OVERFLOW;
     if (count > PAIR_WORDS) begin
@@ -2325,6 +2357,7 @@ module whinchat_hdr_tb;
     if (pass_count != 0)
       fail($sformatf("%0d expected records never written", pass_count));
     report_encoder_gate();
+    report_slot_words();
     report_fifo_ram();
     finish_run();
   end

@@ -363,6 +363,8 @@ package whinchat_hdr_tb_pkg;
   int     gate_cells         = 0;
   int     encoder_gate_cells = 0;
   longint encoder_gate_edges = 0;
+  int     slot_word_cells    = 0;
+  longint slot_word_edges    = 0;
 
   bit     fifo_ram_watched;
   int     fifo_ram_cells           = 0;
