@@ -18,8 +18,7 @@ module fifo_ram_monitor (
   initial
     fifo_ram_cells++;
 
-  // A word is written once when its burst spills and read once for W, so
-  // a second write before the read or a read of an empty word is an error.
+  // write once, read once
   always @(posedge clock) begin
     if (!fifo_ram_watched) begin
       foreach (held[i])

@@ -800,6 +800,8 @@ module whinchat_hdr_tb;
     longint edges;
     longint work_end;
     edges = encoder_gate_edges;
+
+    // short lines at the port
     if (!reset_applied || !core_rst_n || test_mode) begin
       port_line_open  = 0;
       port_short_open = 0;
@@ -825,6 +827,7 @@ module whinchat_hdr_tb;
     judged    = reset_applied && core_rst_n && !test_mode && !port_short_open && !flush_due;
     quiet     = judged && cycle >= work_end + GATE_CLOSE_CYCLES;
 
+    // edges between two idle samples
     if (judged && edges != gate_edges_before && cycle - work_end > gate_latest_edge)
       gate_latest_edge = cycle - work_end;
     if (quiet && gate_quiet_before) begin
@@ -871,7 +874,6 @@ module whinchat_hdr_tb;
     record_words   = 0;
   end
 
-  // Each word taken into the buffer clocks exactly one slot word register.
   task automatic report_slot_words();
     if (gate_cells == 0) begin
       $display("burst slot word gates: no gate monitor in this build, gate check off");
@@ -893,8 +895,7 @@ module whinchat_hdr_tb;
   always @(reset_applied or core_rst_n)
     fifo_ram_watched = reset_applied && core_rst_n;
 
-  // Every backlog word is written once and read once. At the end of a run
-  // the backlog is empty, so no word may still be held.
+  // the backlog is empty at the end of every run
   task automatic report_fifo_ram();
     if (fifo_ram_cells == 0) begin
       $display("backlog SRAM: no SRAM monitor in this build, access check off");
