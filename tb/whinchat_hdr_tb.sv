@@ -897,8 +897,12 @@ module whinchat_hdr_tb;
 
   // the backlog is empty at the end of every run
   task automatic report_fifo_ram();
-    if (fifo_ram_cells == 0) begin
+    if (gate_cells == 0) begin
       $display("backlog SRAM: no SRAM monitor in this build, access check off");
+      return;
+    end
+    if (fifo_ram_cells != 1) begin
+      fail($sformatf("%0d backlog SRAM macros found, expected 1", fifo_ram_cells));
       return;
     end
     $display("backlog SRAM: %0d writes, %0d reads, %0d rewrites, %0d reads of empty words, %0d words held",
