@@ -43,22 +43,75 @@ edges           extreme black levels, ratios and knees, 480- and 960-pixel
                 frames
 ==============  ===============================================================
 
+1.1 Monitors bound into the design
+----------------------------------
+
+Three rules of the microarchitecture, section 3, concern nets inside the
+block, which the sign-off bench may not reach. The sign-off configuration
+therefore runs the same testbench a second time as an extra bench, with two
+monitors bound into the design, in the idle, workload and backpressure runs.
+``tb/clock_gate_monitor.sv`` is bound to every sg13g2_slgcp_1 gate cell and
+counts the gated clock edges of the cells whose instance name it watches.
+``tb/fifo_ram_monitor.sv`` is bound to the backlog SRAM macro and follows
+each of its words. Both bind to the cell or macro rather than to a wrapper,
+because these instances keep their names in the RTL and in the flattened
+netlist that the mutants are simulated on. The checks are listed below.
+
+==========================  ======================================  ==========================================
+Check                       Rule (microarchitecture, section)       Fails when
+==========================  ======================================  ==========================================
+Tile encoder unit gate      closed from 64 cycles after the         a clock edge passes the gate in that time
+                            encoder's work ends until new work
+                            arrives (3.1)
+Burst slot word gates       one clock edge for each word taken      the edges since the last core reset differ
+                            into the buffer (3.2)                   from the words that the records count
+Backlog SRAM words          each word written once and read once    a word is written again before its read,
+                            (3.3)                                   read while empty, or never read
+==========================  ======================================  ==========================================
+
+In the extra bench's runs of the function run of commit 2cadc95 (section 2),
+the unit gate passed no clock edge later than 34 cycles after the encoder's
+work ended (33 in the workload run, 34 in the backpressure run), the slot
+word gates passed exactly one edge for each of the 3,009 and 1,162 words
+that the records counted, and the 688 backlog words of the backpressure run
+were each written once and read once.
+
+The sign-off uses the extra bench for coverage and mutants only, and leaves
+it out at a release. The bench check and the gate-level runs use the
+sign-off bench, in which no monitor is bound, and the testbench then prints
+that these checks are off. The gate-level netlists would give the gate
+monitor nothing to bind to in any case, because the sign-off flattens them
+and no gate cell instance remains. When the monitors are bound but do not
+find every watched instance (one encoder unit gate, 48 slot word gates and
+one backlog SRAM), the run fails, because the checks could not run.
+
 2 Coverage and mutants
 ======================
 
-``signoff run --only coverage,mutants`` measures line and branch coverage
-over all twelve runs and draws 30 mutants over the design, 20 of them in
-control logic. The figures of the last run are given below.
+``signoff run --only coverage`` measures line and branch coverage over the
+twelve runs of the sign-off bench and the three runs of the extra bench.
+``signoff run --only lock,design,bench,mutants`` draws 30 mutants over the
+design and 20 more in control logic. A mutant is caught when a run of either
+bench fails. At a release only the sign-off bench counts. The figures below
+come from the coverage run and the function run of commit 2cadc95, both with
+``-j 3``.
 
-=====================  ==========================  ========================
-Figure                 Result                      Bar
-=====================  ==========================  ========================
-Lines                  100% (1,078 of 1,078)       90%
-Branches               100% (417 of 417)           90%
-Mutants caught, all    26 of 30 (86.7%)            85%
-Mutants caught,        18 of 20 (90%)              70%
+=====================  ======================  ======================  ========
+Figure                 With the extra bench    Sign-off bench alone    Bar
+=====================  ======================  ======================  ========
+Lines                  100% (1,078 of 1,078)   100%                    90%
+Branches               100% (417 of 417)       100%                    90%
+Mutants caught, all    28 of 30 (93.3%)        26 of 30 (86.7%)        85%
+Mutants caught,        20 of 20 (100%)         18 of 20 (90%)          70%
 control
-=====================  ==========================  ========================
+=====================  ======================  ======================  ========
+
+With the extra bench the all-mutants bar is met with a margin of two
+mutants. With the sign-off bench alone, which is what binds at a release, it
+is met with no margin, because the four mutants that only the monitors catch
+change no port of the block. In the same function run, lock, design and all
+twelve runs of the bench check passed, and the extra bench passed its three
+runs with no mutant switched on.
 
 Three branch points in merge_lane are excluded with their reason in the
 sign-off configuration: a blend with a weight of at most 1.0 stays between
@@ -67,12 +120,16 @@ its operands, which lie within 0 to 262,080, so neither clamp can be reached.
 3 Surviving mutants
 ===================
 
-Six mutants of the default draw survive. Each was simulated with a hash of
-every output port on every cycle, over the twelve runs and six further
-runs with random ready patterns, long stalls and dense, escape and extreme
-content, and compared with the design. No test that the specification
-supports can catch them, for the reasons below, so the testbench was not
-changed for them.
+3.1 Mutants that survive both benches
+-------------------------------------
+
+Two mutants of the default draw survive, for the reasons below. Each was
+simulated with a hash of every output port on every cycle, over the twelve
+runs and six further runs with random ready patterns, long stalls and dense,
+escape and extreme content, and compared with the design. The specification
+defines no behaviour that either changes, so no test was added for them. The
+prover of the mutants check decided neither, so the reasons rest on the
+simulations and on reading the RTL, not on a proof.
 
 ====================================  ===========================================
 Mutant                                Reason it survives
@@ -81,26 +138,48 @@ knee_table.sv:201, active G of knee   Between a reset and the first commit every
 4 not reset                           X point above knee 0 is 0x3FFFF, above any
                                       merged pixel (at most 262,080), so knee 4
                                       is never selected. A commit reloads every
-                                      knee, and the staging copy is reset.
+                                      knee, and the active copy does not read
+                                      back.
 write_master.sv:520, fill_slot bit    Differs only for fill_slot = 3, which the
-1 stuck at 0 in the slot compare      counter never holds (slots 0 to 2).
-write_master.sv:503 and 504, take0    The extra write lands in a word of the slot
-and take1 stuck at 1 for one word     being filled that is not read yet. The real
-                                      word overwrites it, or the pass ends and the
-                                      padding masks it to zero.
-write_master.sv:673, spill_word bit   A paused spill steps back two words and
-1 cleared                             writes the same data to the same backlog
-                                      address again. Only burst timing and the
-                                      overflow point move, and the specification
-                                      leaves both free.
-bit_packer.sv:244, busy stuck at 1    busy only enables the tile encoder's clock
-                                      gate, so the mutant changes power and no
-                                      output.
+1 stuck at 0 in the slot compare      slot counter never holds (slots 0 to 2).
 ====================================  ===========================================
 
-The all-mutants bar is met with no margin (26 of 30 against 26 needed). The
-prover of the mutants check timed out on all six, so the reasons above rest
-on the simulations and on reading the RTL, not on a proof.
+3.2 Mutants caught by the monitors only
+---------------------------------------
+
+Four mutants change no port, so they survive the sign-off bench and count as
+survivors at a release. Each breaks one of the rules in the microarchitecture,
+section 3, and fails a check of section 1.1 in the run shown below.
+
+=============================  ==========================  =============  ==========================================
+Mutant                         Rule broken                 Failing run    First error
+=============================  ==========================  =============  ==========================================
+bit_packer.sv:244, busy held   3.1, the encoder's unit     idle           tile encoder unit gate passed a clock
+at 1 (number 102)              gate stays open at idle                    edge 65 cycles after the encoder's work
+                                                                          ended
+write_master.sv:503, take0     3.2, a slot word is         workload       burst slot word gates passed 3173 clock
+stuck at 1 for one word        clocked with no word                       edges for 3009 words taken
+(number 16)
+write_master.sv:504, take1     3.2, as above               workload       burst slot word gates passed 3272 clock
+stuck at 1 for one word                                                   edges for 3009 words taken
+(number 21)
+write_master.sv:673,           3.3, a paused spill writes  backpressure   backlog SRAM word 32 written again before
+spill_word bit 1 cleared       its words again                            it was read
+(number 97)
+=============================  ==========================  =============  ==========================================
+
+The three rules rest on the gate enable rule of the specification, section
+12, under which each gate is open only with valid data for its registers,
+on the idle power target of the same section for the unit gate, and on the
+sharing of the backlog SRAM port in the interface specification, section 4,
+which counts one write and one read for each word.
+
+Each of these checks was seen to fail on its mutants in the mutants check of
+the function run of commit 2cadc95. For every mutant the check leaves a
+command line that repeats its last run (``mutants/runs/NUMBER.log.cmd`` in
+the run's output folder), which here is the failing run of the extra bench
+with ``+signoff_mutant=NUMBER``. The function run of commit e5ca7e8 gave the
+same four failures.
 
 4 Project checks
 ================
