@@ -81,9 +81,14 @@ it out at a release. The bench check and the gate-level runs use the
 sign-off bench, in which no monitor is bound, and the testbench then prints
 that these checks are off. The gate-level netlists would give the gate
 monitor nothing to bind to in any case, because the sign-off flattens them
-and no gate cell instance remains. When the monitors are bound but do not
-find every watched instance (one encoder unit gate, 48 slot word gates and
-one backlog SRAM), the run fails, because the checks could not run.
+and no gate cell instance remains. With the testbench of commit 2cadc95,
+``signoff run --only gatesim`` on the synthesized and final netlists of
+run 20 passed all 96 runs (12 runs from four register fills on each
+netlist), and each printed that the three checks are off.
+
+When the monitors are bound but do not find every watched instance (one
+encoder unit gate, 48 slot word gates and one backlog SRAM), the run fails,
+because the checks could not run.
 
 2 Coverage and mutants
 ======================
