@@ -776,6 +776,144 @@ module whinchat_hdr_tb;
   end
 
   // ----------------------------------------------------------------
+  // Tile encoder unit gate
+  // ----------------------------------------------------------------
+
+  localparam int GATE_CLOSE_CYCLES = 64;
+
+  bit     port_line_open    = 0;
+  bit     port_short_open   = 0;
+  longint short_work_end    = 0;
+  bit     gate_quiet_before = 0;
+  longint gate_edges_before = 0;
+  longint gate_quiet_cycles = 0;
+  longint gate_open_cycles  = 0;
+  longint gate_latest_edge  = -1;
+
+  // A short line keeps the encoder busy for its full width even when it is
+  // cut, because its pass fills the rest of the row. Passes that the model
+  // starts, flushes included, end at encoder_busy_until.
+  always @(posedge core_clk) begin
+    bit     flush_due;
+    bit     judged;
+    bit     quiet;
+    longint edges;
+    longint work_end;
+    edges = encoder_gate_edges;
+
+    // short lines at the port
+    if (!reset_applied || !core_rst_n || test_mode) begin
+      port_line_open  = 0;
+      port_short_open = 0;
+      short_work_end  = cycle;
+    end else if (s_axis_tvalid) begin
+      if (!port_line_open) begin
+        port_line_open  = 1;
+        port_short_open = s_axis_tuser[0];
+        if (port_short_open && short_work_end < cycle + 16 * active.line_tiles)
+          short_work_end = cycle + 16 * active.line_tiles;
+      end
+      if (s_axis_tlast) begin
+        if (port_short_open && short_work_end < cycle)
+          short_work_end = cycle;
+        port_line_open  = 0;
+        port_short_open = 0;
+      end
+    end
+
+    // a pending row may start its flush a few cycles before the model does
+    work_end  = short_work_end > encoder_busy_until ? short_work_end : encoder_busy_until;
+    flush_due = pending_valid && cycle - last_beat_cycle >= FLUSH_IDLE_CYCLES - 16;
+    judged    = reset_applied && core_rst_n && !test_mode && !port_short_open && !flush_due;
+    quiet     = judged && cycle >= work_end + GATE_CLOSE_CYCLES;
+
+    // edges between two idle samples
+    if (judged && edges != gate_edges_before && cycle - work_end > gate_latest_edge)
+      gate_latest_edge = cycle - work_end;
+    if (quiet && gate_quiet_before) begin
+      gate_quiet_cycles++;
+      if (edges != gate_edges_before) begin
+        gate_open_cycles++;
+        if (gate_open_cycles <= 5)
+          fail($sformatf("tile encoder unit gate passed a clock edge %0d cycles after the encoder's work ended",
+                         cycle - work_end));
+      end
+    end
+    gate_quiet_before = quiet;
+    gate_edges_before = edges;
+  end
+
+  // Only the extra bench binds the gate monitor, and the flattened
+  // gate-level netlists hold no gate cell for it, so elsewhere the check is
+  // off. Gate cells without the encoder's unit gate mean the check cannot
+  // run, which fails.
+  task automatic report_encoder_gate();
+    if (gate_cells == 0) begin
+      $display("tile encoder unit gate: no gate monitor in this build, gate check off");
+    end else if (encoder_gate_cells != 1) begin
+      fail($sformatf("%0d clock gate cells named %s among %0d", encoder_gate_cells, encoder_gate_name, gate_cells));
+    end else begin
+      $display("tile encoder unit gate: %0d cycles judged idle, %0d with a clock edge; latest edge %0d cycles after work ended",
+               gate_quiet_cycles, gate_open_cycles, gate_latest_edge);
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Burst slot word gates
+  // ----------------------------------------------------------------
+
+  localparam int SLOT_WORD_GATES = 48;
+
+  longint slot_word_base = 0;
+  longint record_words   = 0;
+
+  // test_mode opens every gate, and a core reset ends the passes whose
+  // records would count their words, so both counts restart at each release
+  always @(posedge core_rst_n) begin
+    slot_word_base = slot_word_edges;
+    record_words   = 0;
+  end
+
+  task automatic report_slot_words();
+    if (gate_cells == 0) begin
+      $display("burst slot word gates: no gate monitor in this build, gate check off");
+    end else if (slot_word_cells != SLOT_WORD_GATES) begin
+      fail($sformatf("%0d burst slot word gate cells found, expected %0d", slot_word_cells, SLOT_WORD_GATES));
+    end else begin
+      $display("burst slot word gates: %0d clock edges, %0d words in the records", slot_word_edges - slot_word_base,
+               record_words);
+      if (slot_word_edges - slot_word_base != record_words)
+        fail($sformatf("burst slot word gates passed %0d clock edges for %0d words taken",
+                       slot_word_edges - slot_word_base, record_words));
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Backlog SRAM words
+  // ----------------------------------------------------------------
+
+  always @(reset_applied or core_rst_n)
+    fifo_ram_watched = reset_applied && core_rst_n;
+
+  // the backlog is empty at the end of every run
+  task automatic report_fifo_ram();
+    if (gate_cells == 0) begin
+      $display("backlog SRAM: no SRAM monitor in this build, access check off");
+      return;
+    end
+    if (fifo_ram_cells != 1) begin
+      fail($sformatf("%0d backlog SRAM macros found, expected 1", fifo_ram_cells));
+      return;
+    end
+    $display("backlog SRAM: %0d writes, %0d reads, %0d rewrites, %0d reads of empty words, %0d words held",
+             fifo_ram_writes, fifo_ram_reads, fifo_ram_rewrites, fifo_ram_unwritten_reads, fifo_ram_held);
+    if (fifo_ram_rewrites != 0 || fifo_ram_unwritten_reads != 0)
+      fail("backlog SRAM words written or read other than once each");
+    if (fifo_ram_held != 0)
+      fail($sformatf("%0d backlog SRAM words written and never read", fifo_ram_held));
+  endtask
+
+  // ----------------------------------------------------------------
   // Record and pair stream checks
   // ----------------------------------------------------------------
 
@@ -865,6 +1003,7 @@ module whinchat_hdr_tb;
       fail($sformatf("pair %0d record lacks the dropped bit", pass_pair[slot]));
     if (record[34])
       dropped_records++;
+    record_words += count;
     if (record[34] && pass_drop[slot] == DROP_MAY)
       err_model = err_model | ERR_OVERFLOW;
     if (count > PAIR_WORDS) begin
@@ -2222,6 +2361,9 @@ module whinchat_hdr_tb;
       fail("AXI4 transfers still open at the end of the run");
     if (pass_count != 0)
       fail($sformatf("%0d expected records never written", pass_count));
+    report_encoder_gate();
+    report_slot_words();
+    report_fifo_ram();
     finish_run();
   end
 
