@@ -108,7 +108,7 @@ $(STAMPS)/eco.sha: FORCE
 	$(call content_stamp,flow/eco.tcl flow/eco.sh flow/judge.tcl flow/extract.tcl $(STAGE_DEPENDENCIES))
 
 $(STAMPS)/views.sha: FORCE
-	$(call content_stamp,flow/views.tcl flow/extract.tcl $(FUNC_SDC))
+	$(call content_stamp,flow/views.tcl flow/view_arcs.tcl flow/extract.tcl $(FUNC_SDC))
 
 $(STAMPS)/%.sha: FORCE
 	$(call content_stamp,flow/$*.tcl $(STAGE_DEPENDENCIES))
@@ -150,7 +150,8 @@ VIEW_CORNERS = slow typ fast
 
 views: $(VIEWS)/views.done
 
-# Each timing view is written in a session of its own.
+# Each timing view is written in a session of its own, and its port arcs
+# are then timed again on the netlist and SPEF views.
 $(VIEWS)/views.done: $(FINAL_ODB) $(STAMPS)/views.sha
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
@@ -159,6 +160,8 @@ $(VIEWS)/views.done: $(FINAL_ODB) $(STAMPS)/views.sha
 	for corner in $(VIEW_CORNERS); do \
 		VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
 		mv $(VIEWS)/$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef; \
+		BUILD_DIR=$(abspath $(BUILD)) VIEW_CORNER=$$corner sta -no_splash -exit flow/view_arcs.tcl > $(VIEWS)/$${corner}_arcs.log 2>&1 || exit 1; \
+		test -f $(VIEWS)/$(DESIGN)_$${corner}_early.lib || exit 1; \
 	done
 	cp $(BUILD)/final/6_final.gds $(VIEWS)/$(DESIGN).gds
 	touch $@

@@ -46,7 +46,8 @@ rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 read_spef $build_dir/views/$corner.spef
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+# flow/view_arcs.tcl replaces the port arcs of this model
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_${corner}_written.lib
 if {$corner eq "slow"} {
     write_sdc -no_timestamp $views/$design.sdc
 }
