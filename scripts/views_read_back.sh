@@ -8,10 +8,11 @@
 # The LEF abstract is read into a fresh database and compared with the
 # layout's outline and pins (scripts/views_read_back.tcl, steps pins and
 # lef). At each corner, the netlist view is timed with the cells' Liberty
-# and the SPEF view, and the block's Liberty view in a one-instance top;
-# every port's setup and hold slack must agree within the tolerance that
-# the Tcl script names (steps flat and model). Each step is a session of
-# its own, as each timing view was written.
+# and the SPEF view, and the block's late and early Liberty views in a
+# one-instance top; no port's setup or hold slack on the model may pass
+# the flat one by more than the limits that the Tcl script names, either
+# way (steps flat and model). Each step is a session of its own, as each
+# timing view was written.
 
 set -uo pipefail
 

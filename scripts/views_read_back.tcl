@@ -12,17 +12,18 @@
 #   flat    VIEW_CORNER=C: the view netlist with the cells' Liberty and the
 #           view SPEF of that corner, timed with the functional SDC; each
 #           port's worst setup and hold slack into OUT/ports_flat_C.txt and
-#           the port delays' reference clock arrivals into OUT/reference_C.txt
-#   model   VIEW_CORNER=C [VIEW_LIBERTY=FILE]: the block's Liberty view in a
-#           one-instance top, timed with the same SDC; each port's slack into
-#           OUT/ports_model_C.txt, compared with the flat figures
+#           the port delays' reference clock latencies into OUT/reference_C.txt
+#   model   VIEW_CORNER=C [VIEW_LIBERTY=FILE]: the block's late and early
+#           Liberty views (FILE and FILE_early) in a one-instance top, timed
+#           with the same SDC; each port's slack into OUT/ports_model_C.txt,
+#           compared with the flat figures
 #
 # The functional SDC gives each port delay against a register near the
-# block's mean clock arrival (a reference pin). The top of the model step
-# has no such register, so its port delays are moved by that register's
-# arrival in the flat step: the late arrival for setup and the early one
-# for hold, at inputs and outputs alike, as OpenSTA's path reports of the
-# flat netlist show them.
+# block's mean clock arrival (a reference pin). In the top of the model
+# step the reference pin is the block's clock pin, so its port delays are
+# moved by that register's latency from the clock port in the flat step:
+# the late latency for setup and the early one for hold, at inputs and
+# outputs alike, as OpenSTA's path reports of the flat netlist show them.
 
 set step    $::env(VIEWS_STEP)
 set out     $::env(READ_BACK_DIR)
@@ -30,8 +31,11 @@ set design  whinchat_hdr
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set views   [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : ""}]
 
-# Port slacks of the model may differ from the flat ones by this much (ns).
-set tolerance 0.005
+# A port's slack on the model may exceed the flat one by at most the
+# first figure and fall short of it by at most the second (ns). The
+# physical design document, section 12, derives both.
+set optimism_limit  0.005
+set pessimism_limit 0.010
 
 proc fail {text} {
     puts "FAIL views_read_back: $text"
@@ -99,6 +103,16 @@ proc read_port_slacks {file} {
     close $stream
     if {![dict size $found]} { fail "$file holds no port" }
     return $found
+}
+
+# arrivals of a clock's rising edge at a vertex, early (min) or late (max)
+proc rise_arrivals {vertex clock side} {
+    set times {}
+    dict for {edge time} [::clock_arrival::edges $vertex rise $side] {
+        lassign $edge edge_clock - edge_rise
+        if {$edge_clock eq $clock && $edge_rise eq "rise"} { lappend times $time }
+    }
+    return $times
 }
 
 # ------------------------------------------------------------------
@@ -228,25 +242,28 @@ if {$step eq "flat"} {
     set_propagated_clock [all_clocks]
     sta::worst_slack -max
 
-    # the reference pins that the SDC chose, with their early and late
-    # arrival of the rising clock edge
+    # The top's own reference pin is the block's clock pin, which the top's
+    # driver reaches as the netlist's reaches the clock port's loads. Each
+    # reference is therefore written as its register's latency from those
+    # loads, early and late, for the rising edge.
     set stream [open $out/reference_$corner.txt w]
     puts $stream "# clock reference_pin early_ns late_ns"
     foreach key [array names ::clock_arrival::chosen] {
         lassign [split $key ,] clock label
-        set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
-        set early {}
-        set late {}
-        foreach side {min max} {
-            dict for {edge time} [::clock_arrival::edges $vertex rise $side] {
-                lassign $edge edge_clock - edge_rise
-                if {$edge_clock ne $clock || $edge_rise ne "rise"} continue
-                if {$side eq "min"} { lappend early $time } else { lappend late $time }
-            }
-        }
+        set register [lindex [$::clock_arrival::chosen($key) vertices] 0]
+        set loads {}
+        set edges [[lindex [[sta::find_pin $clock] vertices] 0] out_edge_iterator]
+        while {[$edges has_next]} { lappend loads [[$edges next] to] }
+        $edges finish
+        set early [rise_arrivals $register $clock min]
+        set late  [rise_arrivals $register $clock max]
+        set port_early [concat {*}[lmap vertex $loads { rise_arrivals $vertex $clock min }]]
+        set port_late  [concat {*}[lmap vertex $loads { rise_arrivals $vertex $clock max }]]
         if {![llength $early] || ![llength $late]} { fail "no clock arrival at the reference pin $label" }
+        if {![llength $port_early] || ![llength $port_late]} { fail "no clock arrival at the loads of port $clock" }
         puts $stream [format "%s %s %.4f %.4f" $clock $label \
-            [sta::time_sta_ui [tcl::mathfunc::min {*}$early]] [sta::time_sta_ui [tcl::mathfunc::max {*}$late]]]
+            [sta::time_sta_ui [expr {[tcl::mathfunc::min {*}$early] - [tcl::mathfunc::min {*}$port_early]}]] \
+            [sta::time_sta_ui [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::max {*}$port_late]}]]]
     }
     close $stream
     write_port_slacks $out/ports_flat_$corner.txt
@@ -260,8 +277,10 @@ if {$step eq "flat"} {
 
 if {$step ne "model"} { fail "unknown step '$step'" }
 
+# The late view times setup and the early view hold, as a chip reads them.
 set liberty [expr {[info exists ::env(VIEW_LIBERTY)] ? $::env(VIEW_LIBERTY) : "$views/${design}_$corner.lib"}]
-read_liberty [need $liberty]
+read_liberty -max [need $liberty]
+read_liberty -min [need [file rootname $liberty]_early.lib]
 
 # The top repeats the netlist's port declarations and passes each port to
 # the block.
@@ -302,7 +321,7 @@ close $stream
 read_verilog $top
 link_design view_top
 
-# reference arrivals of the flat step, by clock
+# reference latencies of the flat step, by clock
 set stream [open [need $out/reference_$corner.txt]]
 while {[gets $stream line] >= 0} {
     if {[string match "#*" $line]} continue
@@ -341,6 +360,10 @@ proc ::set_output_delay {args} { shifted_delay set_output_delay {*}$args }
 
 set ::clock_tree_built 1
 if {[catch {read_sdc constraints/func.sdc} message]} { fail "the SDC does not read on the model: $message" }
+foreach key [array names ::clock_arrival::chosen] {
+    lassign [split $key ,] clock label
+    if {$label ne "u_block/$clock"} { fail "the top's $clock port delays refer to $label, not to the block's clock pin" }
+}
 set_propagated_clock [all_clocks]
 write_port_slacks $out/ports_model_$corner.txt
 
@@ -350,11 +373,6 @@ write_port_slacks $out/ports_model_$corner.txt
 
 set flat  [read_port_slacks [need $out/ports_flat_$corner.txt]]
 set model [read_port_slacks $out/ports_model_$corner.txt]
-
-# The SDC bounds the raw resets' wires with set_max_delay
-# -ignore_clock_latency, which a model that holds the clock tree inside its
-# arcs cannot express; they are listed, not compared.
-set not_comparable {core_rst_n cfg_rst_n}
 
 set failed 0
 set compared 0
@@ -370,11 +388,6 @@ foreach port [dict keys $flat] {
         set a [lindex [dict get $flat $port] $index]
         set b [lindex [dict get $model $port] $index]
         if {$a eq "none" && $b eq "none"} continue
-        if {$port in $not_comparable} {
-            puts [format "views_read_back %s: %s at %s not compared (set_max_delay -ignore_clock_latency): %s ns flat, %s ns on the model" \
-                $corner $check $port $a $b]
-            continue
-        }
         if {$a eq "none" || $b eq "none"} {
             puts "FAIL views_read_back: $check at $port is $a flat and $b on the model"
             set failed 1
@@ -390,7 +403,7 @@ foreach port [dict keys $flat] {
         if {$difference < $low} { set low $difference; set low_port $port }
         if {$difference > $high} { set high $difference; set high_port $port }
         dict set spread $key [list $low $low_port $high $high_port [incr count]]
-        if {abs($difference) > $tolerance} { set failed 1 }
+        if {$difference > $optimism_limit || $difference < -$pessimism_limit} { set failed 1 }
     }
 }
 if {!$compared} { fail "no port slack to compare at $corner" }
@@ -403,7 +416,9 @@ dict for {key values} $spread {
         $corner $key $count $low $low_port $high $high_port]
 }
 if {$failed} {
-    puts [format "FAIL views_read_back model %s: port slacks of the model differ from the flat netlist's by more than %.3f ns" $corner $tolerance]
+    puts [format "FAIL views_read_back model %s: port slacks of the model are over %.3f ns optimistic or over %.3f ns pessimistic against the flat netlist" \
+        $corner $optimism_limit $pessimism_limit]
     exit 1
 }
-puts [format "PASS views_read_back model %s: %d port slacks within %.3f ns of the flat netlist" $corner $compared $tolerance]
+puts [format "PASS views_read_back model %s: %d port slacks at most %.3f ns optimistic and %.3f ns pessimistic against the flat netlist" \
+    $corner $compared $optimism_limit $pessimism_limit]
