@@ -67,16 +67,19 @@ proc shape_lines {name shapes} {
 # Port slack, shared by the flat and model steps
 # ------------------------------------------------------------------
 
+# the worst path's slack and its check, recovery or setup for the late side
 proc path_slack {direction side port} {
     set end [expr {$direction eq "input" ? "-from" : "-to"}]
     set paths [find_timing_paths $end $port -path_delay $side -group_path_count 1]
-    if {![llength $paths]} { return none }
-    return [format "%.4f" [get_property [lindex $paths 0] slack]]
+    if {![llength $paths]} { return {none none} }
+    set path [lindex $paths 0]
+    set check [expr {$side eq "min" ? "hold" : [$path check_role] eq "recovery" ? "recovery" : "setup"}]
+    return [list [format "%.4f" [get_property $path slack]] $check]
 }
 
 proc write_port_slacks {file} {
     set stream [open $file w]
-    puts $stream "# port direction setup_slack_ns hold_slack_ns"
+    puts $stream "# port direction late_check setup_slack_ns hold_slack_ns"
     set clocks {}
     foreach clock [all_clocks] { lappend clocks [get_property $clock name] }
     foreach direction {input output} {
@@ -84,8 +87,9 @@ proc write_port_slacks {file} {
         foreach port $ports {
             set name [get_full_name $port]
             if {$name in $clocks} continue
-            puts $stream [format "%s %s %s %s" $name $direction \
-                [path_slack $direction max $port] [path_slack $direction min $port]]
+            lassign [path_slack $direction max $port] setup check
+            lassign [path_slack $direction min $port] hold
+            puts $stream [format "%s %s %s %s %s" $name $direction $check $setup $hold]
         }
     }
     close $stream
@@ -96,9 +100,9 @@ proc read_port_slacks {file} {
     set stream [open $file]
     while {[gets $stream line] >= 0} {
         if {[string match "#*" $line]} continue
-        if {[llength $line] != 4} { fail "a line of $file is not understood: $line" }
-        lassign $line port direction setup hold
-        dict set found $port [list $direction $setup $hold]
+        if {[llength $line] != 5} { fail "a line of $file is not understood: $line" }
+        lassign $line port direction check setup hold
+        dict set found $port [list $direction $setup $hold $check]
     }
     close $stream
     if {![dict size $found]} { fail "$file holds no port" }
@@ -383,8 +387,12 @@ foreach port [dict keys $flat] {
         set failed 1
         continue
     }
-    set direction [lindex [dict get $flat $port] 0]
-    foreach index {1 2} check {setup hold} {
+    lassign [dict get $flat $port] direction - - late_check
+    if {$late_check ne [lindex [dict get $model $port] 3]} {
+        puts "FAIL views_read_back: the late check at $port is $late_check flat and [lindex [dict get $model $port] 3] on the model"
+        set failed 1
+    }
+    foreach index {1 2} check [list $late_check hold] {
         set a [lindex [dict get $flat $port] $index]
         set b [lindex [dict get $model $port] $index]
         if {$a eq "none" && $b eq "none"} continue
@@ -412,7 +420,7 @@ if {!$compared} { fail "no port slack to compare at $corner" }
 # optimistic than the netlist
 dict for {key values} $spread {
     lassign $values low low_port high high_port count
-    puts [format "views_read_back %s %-13s %3d ports, model minus flat %+.4f (%s) to %+.4f ns (%s)" \
+    puts [format "views_read_back %s %-14s %3d ports, model minus flat %+.4f (%s) to %+.4f ns (%s)" \
         $corner $key $count $low $low_port $high $high_port]
 }
 if {$failed} {
