@@ -539,22 +539,138 @@ folder of the build. Each timing view is written in an OpenROAD session that
 holds only its own corner, because with several corners loaded the fast view
 took the slow corner's clock-to-output delays.
 
-========================  ==================================================
-View                      Content
-========================  ==================================================
-whinchat_hdr.gds          final layout with the kit's cells and SRAMs merged
-whinchat_hdr.lef          abstract with pins and obstructions
-whinchat_hdr.v            netlist without filler cells
-whinchat_hdr_slow.lib     timing model, slow corner (1.08 V, 125 C)
-whinchat_hdr_typ.lib      timing model, typical corner (1.20 V, 25 C)
-whinchat_hdr_fast.lib     timing model, fast corner (1.32 V, -40 C)
-whinchat_hdr_CORNER.spef  extracted parasitics of each corner
-whinchat_hdr.sdc          functional constraints as read in the slow session
-========================  ==================================================
+==============================  ==================================================
+View                            Content
+==============================  ==================================================
+whinchat_hdr.gds                final layout with the kit's cells and SRAMs merged
+whinchat_hdr.lef                abstract with pins and obstructions
+whinchat_hdr.v                  netlist without filler cells
+whinchat_hdr_slow.lib           timing model, slow corner (1.08 V, 125 C), late
+whinchat_hdr_slow_early.lib     timing model, slow corner, early
+whinchat_hdr_typ.lib            timing model, typical corner (1.20 V, 25 C), late
+whinchat_hdr_typ_early.lib      timing model, typical corner, early
+whinchat_hdr_fast.lib           timing model, fast corner (1.32 V, -40 C), late
+whinchat_hdr_fast_early.lib     timing model, fast corner, early
+whinchat_hdr_CORNER.spef        extracted parasitics of each corner
+whinchat_hdr.sdc                functional constraints as read in the slow session
+==============================  ==================================================
 
-The timing models are written without the constraints' input driving cell,
-because the chip applies its own drivers and a driving cell in the block's
-model would be counted into every input arc.
+12.1 Timing models
+------------------
+
+``write_timing_model`` writes each corner's model from the final database
+with propagated clocks, the functional SDC without its input driving cell
+and the corner's SPEF. It leaves the SDC's 5% timing derate out of every
+arc and times each port from an ideal edge, and on run 20's views this left
+the models up to 0.27 ns optimistic at the ports. The written model is
+therefore kept only for its ports, pin capacitances, clock tree latencies
+and the load axis and transition tables of its clock-to-output arcs.
+``flow/view_arcs.tcl`` then times every port arc again in OpenSTA on the
+netlist and SPEF views with the whole functional SDC, drivers and loads
+included, and writes its figures into the model. The arcs are timed on the
+views and not on the database, because OpenROAD's database gave the clock
+ports a shorter driver delay than the netlist and SPEF views do (0.050
+against 0.056 ns at core_clk, slow corner), and the views are what the chip
+reads.
+
+Every arc starts at the arrival at the first load of its pin, clock pins
+included. The chip computes its own driver's delay into the pin, so the
+block's arcs must not hold it a second time. Each figure is the worst over
+the port's endpoints for each clock, as listed below (all in ns at the
+view's corner).
+
+=================  =======================================================  ===================
+Arc                Figure                                                   Derate
+=================  =======================================================  ===================
+setup_rising       late data delay to the register input, less the early    in the arc
+                   clock latency of that register, plus its setup time
+hold_rising        late clock latency of the register, less the early       in the arc
+                   data delay, plus its hold time
+recovery_rising    late delay to the reset synchronizer's reset pin, plus   in the arc
+                   its recovery time, without clock latency (section 12.3)
+rising_edge        latest (late view) or earliest (early view) delay from   applied by the chip
+                   the clock pin to the output, at the SDC's 20 fF load
+=================  =======================================================  ===================
+
+The clock-to-output tables keep the written model's slope along the load
+axis and are moved to pass through the timed figure at the load that it was
+timed with, the pin's own capacitance plus 20 fF. An arc of the written
+model without a figure, or a figure without an arc, stops ``make views``.
+The rewritten files say in their comment that they were rewritten and by
+which script.
+
+The figures hold for the SDC's drive, an sg13g2_buf_4 at every input, and
+have no slew axis. At the slow corner that drive gives about 0.09 ns of
+slew at a clock pin. In a trial on run 20's final database the block's
+clock latency grew by about 0.06 ns for each 0.1 ns of slew at a clock pin,
+and a data input's delay by about the same for each 0.1 ns at that input.
+A chip that drives a pin much more slowly must time that pin flat.
+
+12.2 Derate and uncertainty
+---------------------------
+
+The derate covers variation in the block's own cells and wires, so each
+path through the block must carry it exactly once. A chip's
+``set_timing_derate`` scales the delay arcs of every cell that it times,
+the block's model included, but never a setup, hold or recovery constraint.
+The check arcs therefore carry the 5% themselves, late data against early
+clock for setup and the reverse for hold. The clock-to-output arcs carry
+none of it, so that the chip's own 5% scales them as it would scale the
+netlist's cells.
+
+One delay table serves both the latest and the earliest path in a chip's
+analysis, while the block's earliest clock-to-output path is shorter than
+its latest one before any derate. In the same trial a single table read
+0.053 to 0.077 ns optimistic for output hold at the slow corner. Each corner
+therefore has a late view for setup and an early view for hold, equal but
+for the clock-to-output tables, which the chip reads as the corner's
+maximum and minimum libraries.
+
+The specification's clock uncertainty (0.25 ns for setup and 0.05 ns for
+hold, 0.35 and 0.15 ns between the two clocks) stands for the jitter of the
+clock source and the skew between the two clock ports at the block's pins.
+Both belong to the chip's clocks up to those pins, and the chip applies its
+own uncertainty to every check, the block's arcs included. The models
+therefore carry none of it, because a model that held it would count it
+twice.
+
+12.3 Reset ports
+----------------
+
+core_rst_n and cfg_rst_n are asynchronous and reach only reset
+synchronizers. The SDC bounds their wires with ``set_max_delay 4.170
+-ignore_clock_latency`` and has no hold check on them, because the
+synchronizers retime the release. Each reset has a recovery_rising arc to
+every clock whose synchronizer it reaches (core_rst_n to core_clk and
+cfg_clk, cfg_rst_n to cfg_clk). The arc holds the derated delay from the
+pin to the synchronizer's reset pin plus the recovery time, and no clock
+latency is subtracted. A chip that bounds the reset with ``set_max_delay
+-ignore_clock_latency`` to the block's pin therefore sees exactly the
+netlist's slack, as the SDC does. A chip that times the reset against the
+clock instead reads it pessimistic by the block's clock latency (about 2.8
+ns at the slow corner), never optimistic. The views have no removal arcs,
+as the SDC has no removal check.
+
+12.4 Read-back limits
+---------------------
+
+``make check-views`` times every port of each corner's late and early
+views in a one-instance top with the functional SDC and compares each
+port's setup and hold slack with those of the netlist and SPEF views
+(``scripts/views_read_back.sh``). The port delays of the top are moved by
+the latency of the SDC's reference register from the clock port's loads,
+because the top's own reference is the block's clock pin.
+
+The arcs are built from the same flat timing, so what remains is the top's
+view of each pin as one capacitance, where the netlist has the port's
+wire. At the clock pins the netlist's driver delay spreads 0.003 ns more
+between early and late than the top's does at the slow corner, and this
+reads as up to 0.004 ns of optimism at the inputs. The check allows a
+model slack up to 0.005 ns above the netlist's and up to 0.010 ns below it.
+The pessimism limit is the larger one, because pessimism costs the chip
+margin but never a failure. Both limits are small against what the check
+must catch: the missing derate gave 0.07 to 0.27 ns, and the wrong-corner
+fault fails by over 1 ns.
 
 13 Results
 ==========

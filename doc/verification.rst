@@ -129,7 +129,8 @@ current_density     ``scripts/current_density.tcl``  DCCURRENTDENSITY of the tec
                                                      LEF on the IR run's currents
 views_read_back     ``scripts/views_read_back.sh``   LEF abstract against the layout;    the fast Liberty view
                                                      each Liberty view's port slack      read as the slow one
-                                                     against the netlist, 5 ps
+                                                     against the netlist, at most 5 ps
+                                                     optimistic and 10 ps pessimistic
 ==================  ===============================  ==================================  ==========================
 
 On a routed layout the clock-tree and power checks read the SPEF that
