@@ -564,7 +564,8 @@ and the corner's SPEF. It leaves the SDC's 5% timing derate out of every
 arc and times each port from an ideal edge, and on run 20's views this left
 the models up to 0.27 ns optimistic at the ports. The written model is
 therefore kept only for its ports, pin capacitances, clock tree latencies
-and the load axis and transition tables of its clock-to-output arcs.
+(nominal, from an ideal edge, and used by no check) and the load axis and
+transition tables of its clock-to-output arcs.
 ``flow/view_arcs.tcl`` then times every port arc again in OpenSTA on the
 netlist and SPEF views with the whole functional SDC, drivers and loads
 included, and writes its figures into the model. The arcs are timed on the

@@ -105,9 +105,9 @@ check-current-density-fault: $(SCAN_ODB)
 check-views: $(CHECK_ROUTED) $(VIEWS)/views.done
 	scripts/views_read_back.sh $(CHECK_ROUTED) $(VIEWS) $(CHECKS)/views
 
-# The slow corner's flat slacks against the fast corner's Liberty view, a
-# view written with the wrong corner's delays, must fail with the model's
-# output setup slack over 1 ns better than the netlist's.
+# The slow corner's flat slacks against the fast corner's late and early
+# Liberty views, views written with the wrong corner's delays, must fail
+# with the model's output setup slack over 1 ns better than the netlist's.
 check-views-fault: $(VIEWS)/views.done
 	rm -rf $(CHECKS)/views_fault
 	mkdir -p $(CHECKS)/views_fault
