@@ -11,8 +11,8 @@ whinchat-hdr integration notes
 
 whinchat_hdr is one hardened block, instantiated once per camera. Its ports
 are those of the interface specification, section 1, and its hand-off views
-are the GDS, the LEF abstract, Liberty views at the slow, typical and fast
-corners, the netlist, SPEF at each corner and the functional SDC as read at
+are the GDS, the LEF abstract, late and early Liberty views at the slow,
+typical and fast corners, the netlist, SPEF at each corner and the functional SDC as read at
 the slow corner (``make views``; section 10 below lists each view with its
 corner and what it was checked against). The scan shift constraints are
 ``constraints/shift.sdc``. Section 11 lists what is still open.
@@ -60,7 +60,7 @@ every port in shift    both      0.0 to 10.0           0.0 to 10.0
 
 In func mode scan_en and test_mode must be held at 0, and core_rst_n and
 cfg_rst_n are asynchronous with at most 4.17 ns of wire to their
-synchronizers. In shift mode both clocks run at 40 ns and scan_en and
+synchronizers, the chip's and the block's together (section 10). In shift mode both clocks run at 40 ns and scan_en and
 test_mode are held at 1.
 
 4 Resets
@@ -165,51 +165,80 @@ typical and fast corners, and their layouts enter the GDS from the kit.
 
 ``make views`` writes the views from the final database; ``make
 check-views`` reads them back as a user would (``scripts/views_read_back.sh``).
-Each timing view is written in an OpenROAD session that holds its corner
-alone, without the constraints' input driving cell.
+Each corner has a late and an early Liberty view, which are equal but for
+their clock-to-output arcs.
 
-========================  ========  =====================================================
-View                      Corner    Checked against
-========================  ========  =====================================================
-whinchat_hdr.gds          -         the kit's DRC decks and LVS in the whole sign-off run
-whinchat_hdr.lef          -         read into a fresh OpenROAD database with the kit's
-                                    technology LEF: outline, every pin shape equal to the
-                                    layout's, VDD and VSS on TopMetal1 only, obstructions
-                                    on Metal1 to Metal5 (and TopMetal1)
-whinchat_hdr.v            -         the sign-off's equivalence and gate-level bench runs
-                                    use the same final netlist
-whinchat_hdr_CORNER.lib   slow,     each in a one-instance top in OpenSTA, against the
-                          typ,      netlist with the cells' Liberty and the same corner's
-                          fast      SPEF: every port's setup and hold slack
-whinchat_hdr_CORNER.spef  slow,     the flow's extraction with the kit's rules, scaled
-                          typ,      1.12, 1.00 and 0.88 in capacitance as the sign-off
-                          fast      scales its own
-whinchat_hdr.sdc          slow      the functional SDC as the slow session read it
-========================  ========  =====================================================
+==============================  ========  =====================================================
+View                            Corner    Checked against
+==============================  ========  =====================================================
+whinchat_hdr.gds                -         the kit's DRC decks and LVS in the whole sign-off run
+whinchat_hdr.lef                -         read into a fresh OpenROAD database with the kit's
+                                          technology LEF: outline, every pin shape equal to the
+                                          layout's, VDD and VSS on TopMetal1 only, obstructions
+                                          on Metal1 to Metal5 (and TopMetal1)
+whinchat_hdr.v                  -         the sign-off's equivalence and gate-level bench runs
+                                          use the same final netlist
+whinchat_hdr_CORNER.lib         slow,     with the early view in a one-instance top in OpenSTA,
+                                typ,      against the netlist with the cells' Liberty and the
+                                fast      same corner's SPEF, every port's setup, hold and
+                                          recovery slack
+whinchat_hdr_CORNER_early.lib   slow,     with the late view, as above
+                                typ,
+                                fast
+whinchat_hdr_CORNER.spef        slow,     the flow's extraction with the kit's rules, scaled
+                                typ,      1.12, 1.00 and 0.88 in capacitance as the sign-off
+                                fast      scales its own
+whinchat_hdr.sdc                slow      the functional SDC as the slow session read it
+==============================  ========  =====================================================
 
-The LEF abstract read back clean on run 20's final layout (3,794.88 x
-948.78 um, 601 pin shapes of 303 pins). The Liberty views do not reproduce
-the netlist's port slack. On run 20's views, with the port delays moved by
-the arrival of the register that the SDC references, the model's slack
-exceeds the netlist's as below (ns, model minus netlist; positive is
-optimistic):
+The chip reads the late view of a corner as its maximum library and the
+early view as its minimum library (in OpenSTA, ``read_liberty -max`` and
+``read_liberty -min``). It applies its own clock uncertainty and its own 5%
+derate to the block's instance as to its other cells. The block's setup,
+hold and recovery arcs already hold the block's derate, which a chip's
+``set_timing_derate`` never scales, and its clock-to-output arcs hold none,
+so the chip's derate gives them theirs. Every arc counts from the block's
+pin, so the chip's driver delay into the pin is the chip's own. The arcs
+were timed with an sg13g2_buf_4 driving every input and have no slew axis,
+so a pin driven much more slowly is timed flat (physical design document,
+section 12).
 
-==========  =================  =================  =================  =================
-Corner      Input setup        Input hold         Output setup       Output hold
-==========  =================  =================  =================  =================
-slow        +0.067 to +0.216   +0.243 to +0.274   +0.106 to +0.108   -0.033 to -0.011
-typ         +0.043 to +0.133   +0.151 to +0.169   +0.065 to +0.066   -0.010 to +0.007
-fast        +0.031 to +0.090   +0.098 to +0.110   +0.039 to +0.040   +0.003 to +0.016
-==========  =================  =================  =================  =================
+The chip times each raw reset with the budget of the block's own
+constraints: ``set_max_delay 4.170 -ignore_clock_latency`` from its reset
+source to the block's core_rst_n or cfg_rst_n, with no hold check. The
+views hold a recovery arc from each reset to every clock whose synchronizer
+it reaches, whose value is the block's own wire to the synchronizer plus
+the recovery time. Under that constraint the chip therefore reads the
+netlist's slack. A reset timed against a clock instead reads pessimistic by
+the block's clock latency.
 
-The excess grows with the corner's delays, which points at the 5% timing
-derate: the models' check arcs carry none of it, and the top's derate
-applies to their delay arcs only. Until the views carry it, the chip should
-time the block's ports flat (netlist and SPEF views) or keep 0.3 ns of
-margin at the block's inputs and 0.11 ns at its outputs at the slow corner.
-The raw resets are not compared: their wires are bounded by set_max_delay
--ignore_clock_latency, which a model with the tree inside its arcs cannot
-express.
+The LEF abstract read back clean (3,794.88 x 948.78 um, 601 pin shapes of
+303 pins). The timing views were written from run 20's final database
+(``make signoff`` of release commit 66a8447 from a clean checkout) by the
+recipe of ``make views`` run by hand: extraction, then ``flow/views.tcl``
+and ``flow/view_arcs.tcl`` for each corner. ``scripts/views_read_back.sh``
+then read them back at every corner, and the check's wrong-corner fault
+was run by hand on the same views and failed as it must. The table lists
+the model's slack minus the netlist's over the ports of each check, in ns,
+positive where the model is optimistic.
+
+==========  ===================  ===================  ===================  ===================  ===================
+Corner      Input setup          Input hold           Output setup         Output hold          Reset recovery
+==========  ===================  ===================  ===================  ===================  ===================
+slow        +0.0029 to +0.0035   +0.0027 to +0.0035   -0.0001 to +0.0000   -0.0001 to +0.0001   +0.0001 to +0.0002
+typ         +0.0023 to +0.0026   +0.0021 to +0.0026   -0.0001 to +0.0001   -0.0001 to +0.0000   +0.0001 to +0.0002
+fast        +0.0019 to +0.0023   +0.0017 to +0.0021   -0.0001 to +0.0001   -0.0001 to +0.0001   +0.0001 to +0.0001
+==========  ===================  ===================  ===================  ===================  ===================
+
+At the slow corner the resets read 3.079 ns (core_rst_n) and 3.134 ns
+(cfg_rst_n) of slack on the views, as on the netlist, where run 20's
+views had read 6.06 and 6.11 ns.
+
+The check allows 0.005 ns of optimism and 0.010 ns of pessimism, and every
+port passes at every corner. The small optimism at the inputs comes from
+the clock pins, where the netlist's driver delay into the port's wire
+spreads slightly more between early and late than a driver into the
+lumped pin capacitance does (physical design document, section 12.4).
 
 11 Open items
 =============
@@ -217,8 +246,9 @@ express.
 What the chip must know of the block's open items (each also in
 ``signoff/pending`` or the README):
 
-- The Liberty views are optimistic at the ports by up to 0.27 ns at the
-  slow corner (section 10).
+- The Liberty views' arcs hold for an sg13g2_buf_4 driving every input and
+  have no slew axis. A pin driven much more slowly is timed flat with the
+  netlist and SPEF views (section 10).
 - The block's own register skew limit (0.30 ns) holds on placement
   parasitics at the tree stage but not on the extracted layout, where the
   core_clk registers spread over 0.431 ns at the slow corner (3.083 to

@@ -372,3 +372,5 @@ Each run that decided something has a short record beside this file:
 - ``14_unit_gate_timing.rst``: runs 14 to 16, unit gate timing and the balance rounds.
 - ``15_clean_checkout.rst``: runs 18 and 19, ``make signoff`` from clean
   checkouts, the ECO trials E1 to E3 and the clock-arrival correlation.
+- ``16_view_derate.rst``: the Liberty views with the derate, written and
+  read back on run 20's final database.

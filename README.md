@@ -26,19 +26,19 @@ The whole `signoff run` inside that `make signoff` (run 20 S, which also
 runs the kit's extra DRC rules) ended `SIGNOFF PASS whinchat_hdr: 30
 passed` as well.
 
-Two of the project's own checks fail, each with its figure and cause in
-`signoff/pending`:
+One of the project's own checks fails, with its figure and cause in
+`signoff/pending`: the project's clock skew limit on the extracted layout.
+core_clk registers spread over 0.431 ns against 0.30 ns (cfg_clk within
+0.047 ns of core_clk passes), because the tree stage balances on placement
+estimates that read every leaf net 0.04 to 0.29 ns late. A balance round on
+the extraction (`flow/clock_eco.tcl`, trial C2) brought it to 0.277 ns and
+is not yet a stage of the flow.
 
-- the project's clock skew limit on the extracted layout: core_clk
-  registers spread over 0.431 ns against 0.30 ns (cfg_clk within 0.047 ns
-  of core_clk passes), because the tree stage balances on placement
-  estimates that read every leaf net 0.04 to 0.29 ns late. A balance round
-  on the extraction (`flow/clock_eco.tcl`, trial C2) brought it to 0.277 ns
-  and is not yet a stage of the flow;
-- the Liberty views are optimistic at the ports by up to 0.27 ns at the slow
-  corner against the netlist with its SPEF (`make check-views`); the
-  integration notes, section 10, give the margin to keep, or the ports are
-  timed flat.
+The Liberty views carry the 5% derate and read back within 0.004 ns of the
+netlist with its SPEF at every corner (`make check-views`). Their arcs hold
+for an sg13g2_buf_4 driving every input and have no slew axis, so a chip
+that drives a pin much more slowly times it flat (integration notes,
+section 10).
 
 Closed: the specification and its documents; the frozen RTL (b7f1a1a) and
 outline; the bench with every run passing on RTL, the synthesized and the
@@ -72,7 +72,7 @@ run 20's build, unless a row names another run.
 | Operand isolation | no operand toggles while a lane is empty | 0 changes | own check on run 20 |
 | Current density | within the technology LEF's DCCURRENTDENSITY | 18.9% of the limit at worst | own check on run 20 |
 | Clock skew and insertion (own limits) | 0.30 ns; cfg_clk within 0.10 ns of core_clk | 0.431 ns: **missed**; cfg_clk 0.047 ns ahead: met; 0.277 ns after trial C2 | own check on run 20; trial C2 |
-| Views read back | LEF and Liberty as a user reads them | LEF clean; Liberty up to 0.27 ns optimistic: **missed** | own check on run 20 |
+| Views read back | LEF and Liberty as a user reads them; Liberty at most 0.005 ns optimistic and 0.010 ns pessimistic | LEF clean; Liberty +0.0035 ns optimistic at worst, -0.0001 ns pessimistic | own check on views of run 20's final database |
 | Throughput | merge_rate_pct 100 | 100 | release run 20 |
 | Bench runs, gate-level runs | all pass | 12 runs pass on RTL; 48 runs (12, four register fills) on each netlist | release run 20 |
 | Equivalence, RTL against netlist | pass | pass | release run 20 |
@@ -106,7 +106,7 @@ The project needs these installed tools:
 |---|---|
 | `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants, model tests, the flow through scan stitching with its checks, and `signoff run --early` |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `extract`, `eco`, `final` | one flow stage each, from the previous stage's database |
-| `make views` | hand-off views: GDS, LEF abstract, netlist, SDC, and Liberty and SPEF at the slow, typical and fast corners |
+| `make views` | hand-off views: GDS, LEF abstract, netlist, SDC, and late and early Liberty and SPEF at the slow, typical and fast corners |
 | `make signoff` | every stage to GDS, then the whole `signoff run` and the project's own checks |
 | `make checks-rtl`, `checks-placed`, `checks-routed` | the project's own checks, each with its bad-input run |
 | `make check-views` | the views read back: LEF abstract in a fresh database, Liberty views against the netlist and SPEF (part of `checks-routed`) |
