@@ -452,7 +452,7 @@ balance is not that offset but how much it differs between leaf nets. Run
 20's routed layout was timed with several wire models at the slow corner,
 and each leaf net's mean register arrival compared with the extraction
 (``flow/clock_correlation.tcl`` and the same reading on the global-route
-database, runs/16_clock_balance.rst). The following table gives the
+database, runs/17_clock_balance.rst). The following table gives the
 extracted minus estimated arrival over its 2,118 leaf nets.
 
 =====================================  ========  ================  ========

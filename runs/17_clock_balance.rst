@@ -1,5 +1,5 @@
 .. ------------------------------------------------------------------
-.. 16_clock_balance.rst: clock balance trials for release 1.1
+.. 17_clock_balance.rst: clock balance trials for release 1.1
 .. ------------------------------------------------------------------
 
 =========================================
