@@ -548,8 +548,13 @@ changed. The setup margin stays wider here than in earlier stages. Earlier hold 
 the shared tail of the output FIFO's write-data mux, where one would serve,
 so a delay cell on a failing setup path is removed when the hold slack
 through it exceeds its own slow-corner delay by 0.05 ns, and setup and hold
-are repaired once more. Every unchanged cell is locked for legalization, so
-only new and resized cells move. Nets whose pins changed or moved lose their
+are repaired once more. The SRAMs' inputs allow 0.5952 ns of slew at the slow
+corner, less than the flow's 0.75 ns, and placement left sg13g2_buf_1 and
+sg13g2_buf_2 cells on long nets into them, which reached 0.601 ns at the row
+SRAM's A_DIN[16] in trial t22a and failed the sign-off's slew check. After
+the timing repairs, a buffer that drives an SRAM input above 0.50 ns is
+therefore made the next size up. Every unchanged cell is locked for
+legalization, so only new and resized cells move. Nets whose pins changed or moved lose their
 wires and are routed again incrementally, and antenna repair follows as in
 the route stage. The stage writes its slack before and after the repair to
 ``before.rpt`` and ``after.rpt``.
@@ -574,9 +579,10 @@ three rounds are run, and ``eco.rpt`` lists each round's figures.
 ------------------------------------
 
 The clock-eco stage (``flow/clock_eco.tcl``) runs between the extraction of
-the routed layout and the timing ECO. It reads every core_clk register's
-late clock arrival at the slow corner from the extraction, as the project's
-clock-tree check does, and the delay of one balance stage (sg13g2_buf_2
+the routed layout and the timing ECO. It reads every register's late clock
+arrival at the slow corner from the extraction, as the project's clock-tree
+check does, for both clocks, since cfg_clk's registers share the tree
+stage's target and its mean must stay within 0.10 ns of core_clk's, and the delay of one balance stage (sg13g2_buf_2
 driving one load) as the mean over the layout's balance stages. Where the
 registers already lie within a window of 0.27 ns, the layout is passed on
 unchanged. The window keeps 0.03 ns of the project's 0.30 ns limit for the

@@ -61,8 +61,10 @@ proc is_register {inst} {
     return [expr {[string match sg13g2_*df* $master] || [string match sg13g2_dll* $master]}]
 }
 
-# late arrival of the rising clock at each core_clk register clock pin,
-# slow corner, as scripts/clock_tree.tcl reads it
+# Late arrival of the rising clock at each register clock pin of either
+# clock, slow corner, as scripts/clock_tree.tcl reads it. cfg_clk's
+# registers share the tree stage's target, and its mean must stay within
+# 0.10 ns of core_clk's, which the stages put in here would otherwise eat.
 proc register_arrivals {} {
     set found [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
@@ -70,7 +72,8 @@ proc register_arrivals {} {
         set master [get_property $cell ref_name]
         if {![string match sg13g2_*df* $master] && ![string match sg13g2_dll* $master]} continue
         set clocks [get_property $pin clocks]
-        if {[lsearch -exact [get_property $clocks full_name] core_clk] < 0} continue
+        set names [get_property $clocks full_name]
+        if {[lsearch -exact $names core_clk] < 0 && [lsearch -exact $names cfg_clk] < 0} continue
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL"} { error "clock_eco: no database pin for [get_full_name $pin]" }
         dict set found $iterm [get_property $pin arrival_max_rise]
@@ -88,7 +91,7 @@ proc pin_arrival {iterm} {
 
 set arrivals [register_arrivals]
 set values [lsort -real [dict values $arrivals]]
-note "core_clk registers, slow, extracted" [format "%d, %.3f to %.3f ns" [llength $values] [lindex $values 0] [lindex $values end]]
+note "registers, slow, extracted" [format "%d, %.3f to %.3f ns" [llength $values] [lindex $values 0] [lindex $values end]]
 
 # delay of one balance stage (sg13g2_buf_2 driving one load), measured
 set stage_sum 0.0

@@ -221,6 +221,37 @@ puts "eco: $trimmed hold delay cells removed from setup paths"
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
 
+# ------------------------------------------------------------------
+# SRAM inputs near their slew limit
+# ------------------------------------------------------------------
+
+# The SRAMs' inputs allow 0.5952 ns of slew, less than the flow's 0.75 ns,
+# and placement left sg13g2_buf_1 and buf_2 on long nets into them: trial
+# t22a reached 0.601 ns at the row SRAM's A_DIN[16] after extraction. A
+# buffer that drives an SRAM input above 0.50 ns is made the next size up.
+set upsized 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin slew_max] <= 0.50} continue
+        foreach driver [[$iterm getNet] getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set driver_inst [$driver getInst]
+            set master [[$driver_inst getMaster] getName]
+            set sizes {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+            if {![dict exists $sizes $master]} {
+                puts "eco: [get_full_name $pin] at [format %.3f [get_property $pin slew_max]] ns, driver $master left as it is"
+                continue
+            }
+            replace_cell [get_cells [$driver_inst getName]] [lindex [get_lib_cells */[dict get $sizes $master]] 0]
+            incr upsized
+        }
+    }
+}
+puts "eco: $upsized SRAM input drivers made larger"
+
 # New nets are timed on placement estimates here, the rest on the
 # extraction, so sign-off gives the final figures.
 slack_summary $reports/after.rpt

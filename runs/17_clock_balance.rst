@@ -89,3 +89,88 @@ Setup WNS (ns)                 +0.10        +0.13        -
 t22a was kept and t22b stopped after its tree stage. The spread that is
 left lies within leaf nets, whose registers differ by up to 0.14 ns among
 themselves, and the balance moves whole leaf nets only.
+
+4 Routed trial t22a
+===================
+
+t22a was taken through make's flow at 8 threads from global route on
+(commit a5290d8's flow with the clock-eco stage). Global route read setup
++0.07 ns and hold +0.02 ns with no overflow (run 20: +0.10 and +0.03).
+On the routed layout's extraction the tree-stage estimate and the
+extraction compared as follows (``flow/clock_correlation.tcl``, per leaf
+net, extracted minus estimated):
+
+==================  =====  =========  ================
+Unit                Nets   Mean (ns)  Range (ns)
+==================  =====  =========  ================
+u_compander1        43     -0.097     -0.134 to -0.071
+u_merge_lane1       82     -0.131     -0.162 to -0.118
+u_write_master      1,037  -0.154     -0.248 to -0.052
+u_tile_encoder      383    -0.166     -0.246 to -0.095
+u_merge_lane0       114    -0.166     -0.230 to -0.130
+u_line_store        77     -0.183     -0.248 to -0.122
+u_compander0        69     -0.194     -0.209 to -0.157
+u_knee_table        184    -0.204     -0.233 to -0.162
+u_pix_rx            19     -0.229     -0.249 to -0.218
+u_reg_file          105    -0.232     -0.295 to -0.172
+all                 2,118  -0.166     -0.295 to -0.052
+==================  =====  =========  ================
+
+u_compander1 still reads about 0.07 ns later than the mean after
+extraction, so the unbuffered gate was not the whole of its offset. The
+extracted core_clk registers spread over 0.381 ns (2.820 to 3.201 ns),
+against run 20's 0.431 ns, with this histogram of all registers (25 ps
+bins, start of bin and count)::
+
+    2.650  31    2.775 1164    2.900 550
+    2.675  57    2.800 1645    2.925 375
+    2.700 127    2.825 1994    2.950 107
+    2.725 377    2.850 1156    2.975  74
+    2.750 805    2.875  834    3.000  31
+
+The clock-eco stage lengthened 183 leaf nets by one stage each (measured
+stage 0.134 ns, window 2.931 to 3.201 ns), and the project's clock-tree
+check on its extraction read::
+
+    PASS clock_tree core_clk   skew 0.291 ns over 9215 registers (2.911 to 3.201 ns, mean 3.015 ns), limit 0.30 ns
+    PASS clock_tree cfg_clk    skew 0.157 ns over 111 registers (2.835 to 2.992 ns, mean 2.919 ns), limit 0.30 ns
+    PASS clock_tree insertion  cfg_clk 2.919 ns against core_clk 3.015 ns, difference -0.096 ns, limit 0.10 ns
+
+The stages raised core_clk's mean and left cfg_clk's behind, to within
+0.004 ns of its limit. The timing ECO's judgement went from -0.284 to
++0.005 ns of setup and from -0.038 to +0.049 ns of hold in one round, and
+left the clock figures as they were.
+
+5 Clock-eco variants t23
+========================
+
+Two variants of the stage ran on t22a's routed layout at 3 threads each,
+both taking cfg_clk's registers into the window as well:
+
+=========================  ===========  ===========
+Figure                     Window 0.27  Window 0.25
+=========================  ===========  ===========
+Leaf nets lengthened       201          384
+core_clk skew (ns)         0.291        0.286
+cfg_clk skew (ns)          0.097        0.122
+cfg_clk minus core_clk     -0.026       -0.032
+=========================  ===========  ===========
+
+The narrower window nearly doubled the stages for 5 ps, so the stage keeps
+0.27 ns and takes both clocks. The earliest core_clk register still lies
+0.02 ns before the window's lower edge, because the first stage ahead of a
+buffer gains less than the mean stage delay that the stage counts with.
+
+6 Sign-off of t22a's layout
+===========================
+
+t22a's final layout was judged by ``signoff run --only
+timing,bench,power,routing,size,placement --record``. Slack, clocks, power
+and routing passed (setup +0.178 ns, hold +0.076 ns, 12.06 mW), and its
+figures became ``runs/signoff.csv``. The electrical check failed::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_tile_encoder.u_row_ram.u_macro/A_DIN[16] 0.6014 ns (at most 0.5952)
+
+Three SRAM data inputs lay above 0.55 ns, each driven by an sg13g2_buf_1 or
+buf_2 that placement had put on a long net. The ECO stage now makes such a
+driver the next size up where an SRAM input reads over 0.50 ns.
