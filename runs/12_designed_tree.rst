@@ -38,6 +38,8 @@ The picture shows the network after the balance: the trunk in red, the
 clock gates in green, the leaf trees in blue and the balance stages in
 orange. It was drawn by ``make clock-picture`` (``flow/clock_picture.tcl``
 and ``flow/clock_picture.py``) from the tree stage's database of run 12.
+The file has since been drawn again from later runs, and now holds the
+tree of run 21 (record 17).
 
 .. image:: clock_tree.png
 

@@ -174,3 +174,30 @@ figures became ``runs/signoff.csv``. The electrical check failed::
 Three SRAM data inputs lay above 0.55 ns, each driven by an sg13g2_buf_1 or
 buf_2 that placement had put on a long net. The ECO stage now makes such a
 driver the next size up where an SRAM input reads over 0.50 ns.
+
+7 Release run 21
+================
+
+Run 21 is ``make signoff`` from a clean checkout of commit 6f12e16 at 8
+threads. Its tree stage report equalled t22a's line for line, its
+clock-eco stage lengthened the same 201 leaf nets as t23's, and its ECO
+database was byte for byte t25's. The tree after the balance, drawn by
+``make clock-picture``'s steps from run 21's tree-stage database (trunk in
+red, gates in green, leaf trees in blue, balance stages in orange):
+
+.. image:: clock_tree.png
+
+On the ECO stage's extraction the project's clock-tree script read::
+
+    PASS clock_tree core_clk   skew 0.291 ns over 9215 registers (2.911 to 3.201 ns, mean 3.015 ns), limit 0.30 ns
+    PASS clock_tree cfg_clk    skew 0.097 ns over 111 registers (2.935 to 3.032 ns, mean 2.989 ns), limit 0.30 ns
+    PASS clock_tree insertion  cfg_clk 2.989 ns against core_clk 3.015 ns, difference -0.026 ns, limit 0.10 ns
+
+The release run, ``signoff run --release`` on run 21's final database,
+ended::
+
+    SIGNOFF PASS whinchat_hdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with setup +0.168 ns, hold +0.076 ns, 12.06 mW, static IR drop 0.05% on
+each rail, clock slew at registers 124 ps at the typical corner, DRC and
+LVS clean, and the record within 2% of t22a's figures.

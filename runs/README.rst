@@ -343,13 +343,43 @@ predates the LINE_BEATS clamp of b7f1a1a.
      - 0
      - 0 (kit decks, release bars)
      - 1,030,100
+   * - t22a
+     - b7f1a1a
+     - tree with every gate buffered, to final at 8 threads; clock-eco
+       stage on core_clk only, ECO round 1 kept
+     - +0.005
+     - 0
+     - +0.049
+     - 0
+     - 0 (router)
+     - -
+   * - t22a S
+     - b7f1a1a
+     - ``signoff run --only timing,bench,power,routing,size,placement
+       --record`` on t22a: electrical failed (SRAM input slew 0.601 ns)
+     - +0.178
+     - 0
+     - +0.076
+     - 0
+     - -
+     - 1,028,500
+   * - t25
+     - b7f1a1a
+     - ECO of 6f12e16 on trial t23's clock-eco layout (both clocks):
+       round 1 kept, SRAM input slew at most 0.519 ns
+     - +0.006
+     - 0
+     - +0.049
+     - 0
+     - 0 (router)
+     - -
 
 ``signoff.csv`` is written by ``signoff run --record``; the sign-off's
 record check holds each whole run's main figures to it within 2%. It now
-holds the figures of a partial sign-off run (timing, power, bench, routing
-and size checks, ``--only`` without the decks) on the final layout of ECO
-trial E2, which ``make signoff`` of commit 5bc7ab1 and later rebuilds with
-the same ECO stage.
+holds the figures of a partial sign-off run (timing, power, bench, routing,
+size and placement checks, ``--only`` without the decks) on the final
+layout of trial t22a (run t22a S), the flow of commit a5290d8, whose tree
+stage the later flow repeats exactly.
 
 2 Records
 =========
@@ -374,3 +404,6 @@ Each run that decided something has a short record beside this file:
   checkouts, the ECO trials E1 to E3 and the clock-arrival correlation.
 - ``16_view_derate.rst``: the Liberty views with the derate, written and
   read back on run 20's final database.
+- ``17_clock_balance.rst``: trials t21 to t25, the gate-buffer rule, the
+  wire model's correlation with the extraction, the clock-eco stage and the
+  SRAM input slew repair.

@@ -11,51 +11,51 @@ AXI4. It is hardened as one flat block, `whinchat_hdr`, in IHP SG13G2 at
 
 ![Routed layout of whinchat_hdr](runs/layout_final.png)
 
-The picture is the final GDS of run 20, the release run: the four
+The picture is the final GDS of run 21, release 1.1's run: the four
 line-store SRAMs on the west half, the tile encoder's row SRAM north-east
 and the output FIFO SRAM south-east, with the logic in the channels between
 them.
 
 ## Status
 
-**Not yet signed off in full.** Release 1.0 is commit 66a8447 (a `v1.0`
-tag was made only in a local checkout and is not in this repository). Its
-release run, `signoff run --release` on the final database of run 20
-(`make signoff` from a clean checkout of 66a8447), ended `SIGNOFF PASS
-whinchat_hdr: 30 passed`, and so did the whole `signoff run` inside that
-`make signoff` (run 20 S, with the kit's extra DRC rules). The release
-notes are `doc/release_notes.rst`. But `make signoff` itself exited
-non-zero, because two of the project's own checks failed on release 1.0:
+**Release 1.1 is commit 6f12e16, not yet signed off in full.** Run 21 is
+`make signoff` from a clean checkout of 6f12e16 (8 threads, empty build).
+Its release run, `signoff run --release` on run 21's final database, ended
+`SIGNOFF PASS whinchat_hdr: 30 passed` (setup +0.168 ns, hold +0.076 ns,
+12.06 mW). The whole `signoff run` inside that `make signoff` (run 21 S,
+with the kit's extra DRC rules) and the project's own checks after it were
+still running when this was written, so whether `make signoff` exits 0 is
+open. Trials of the same flow (t25, whose ECO database run 21 reproduced
+byte for byte) passed the project's clock-tree check (core_clk skew
+0.291 ns against 0.30 ns, cfg_clk 0.026 ns ahead of core_clk) and the
+views read-back at all three corners.
 
-- the project's clock skew limit on the extracted layout: core_clk
-  registers spread over 0.431 ns against 0.30 ns (cfg_clk within 0.047 ns
-  of core_clk passes), listed in `signoff/pending`;
-- the Liberty views were optimistic at the ports by up to 0.27 ns at the
-  slow corner against the netlist with its SPEF (`make check-views`).
-
-Release 1.1 is in progress on the same frozen RTL. The tree stage now
-buffers every gate that drives gates, and the clock balance on the
-extraction is a stage of make's flow (`make clock-eco`, physical design
-document, sections 10 and 11). The Liberty views now carry the 5% derate
-and read back within 0.004 ns of the netlist with its SPEF at every corner
-on run 20's database (`make check-views`). Their arcs hold for an
-sg13g2_buf_4 driving every input and have no slew axis, so a chip that
-drives a pin much more slowly times it flat (integration notes, section
-10). Release 1.1's figures are not in the tables below until its `make
-signoff` has run.
+Release 1.0 is commit 66a8447 (a `v1.0` tag was made only in a local
+checkout and is not in this repository). Its release run passed the
+sign-off, but `make signoff` exited non-zero on two own checks: the
+project's clock skew limit (0.431 ns) and the Liberty views' read-back
+(up to 0.27 ns optimistic). Release 1.1 closes both on the same frozen
+RTL. The tree stage now buffers every gate that drives gates, the clock
+balance on the extraction is a stage of make's flow (`make clock-eco`),
+the ECO stage repairs SRAM input slew, and the Liberty views carry the 5%
+derate (physical design document, sections 10 to 12).
 
 Closed: the specification and its documents; the frozen RTL (b7f1a1a) and
 outline; the bench with every run passing on RTL, the synthesized and the
 final netlist; coverage and mutant bars; constraints for the func and shift
 modes; the flow from synthesis to GDS with a designed clock distribution;
 every check of the sign-off; idle and 960-pixel power on the extracted
-layout; the LEF abstract and its read-back. Open: the two own checks above.
+layout; the LEF abstract and its read-back. Open: run 21's whole sign-off
+run and own checks, until its `make signoff` ends.
 
 ## Targets and results
 
-Figures from the release run (run 20, commit 66a8447; `signoff run
---release`, recorded in `runs/signoff.csv`) and the project's own checks on
-run 20's build, unless a row names another run.
+Figures from release 1.0's release run (run 20, commit 66a8447; `signoff
+run --release`) and the project's own checks on run 20's build, unless a row
+names another run. Release 1.1's release run (run 21 R, commit 6f12e16)
+read setup +0.168 ns, hold +0.076 ns, 12.06 mW, IR 0.05%, clock slew
+124 ps, DRC and LVS clean, mutants 86.7% and 90%, coverage 100% and 100%;
+this table takes its figures once run 21's own checks have run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
