@@ -112,26 +112,26 @@ share. It is measured with sources at the crossings of such straps with the
 TopMetal1 pins of the same net, with VDD straps at y = 50 um and VSS straps at
 y = 100 um from the block's south edge, each repeated every 100 um. The drop
 in the chip's grid above those crossings comes on top of it. With those
-feed points the block drops 0.56 mV on VDD and 0.58 mV on VSS at worst
-(0.05% of 1.2 V, run 18 S), under 2% of its 3% share.
+feed points the block drops 0.59 mV on VDD and 0.58 mV on VSS at worst
+(0.05% of 1.2 V, release run 21 R), under 2% of its 3% share.
 
 Power at the typical corner on the routed, extracted layout, each over 12
 line times of the testbench's own runs (full load: run ``workload``; idle:
 run ``idle``, clock running and no pixels; 960-pixel lines at full line
 timing: run ``crop``), with activity annotated on every pin
-(``scripts/power_ratio.sh`` with six-digit power reports, run 20's final
-layout, the release run):
+(``scripts/power_ratio.sh`` with six-digit power reports, on trial t25b's
+final database, which is run 21's byte for byte):
 
 ==================  =========  =========  =========  =========  ==========  ======
 Load                Clock      Registers  Logic      Leakage    Std cells   SRAMs
                     (mW)       (mW)       (mW)       (mW)       (mW)        (mW)
 ==================  =========  =========  =========  =========  ==========  ======
-Full load           4.598      5.490      1.350      0.014      11.452      0.698
-Idle                0.884      0.069      0.270      0.014      1.236       0.002
-960-pixel lines     2.766      2.920      0.890      0.014      6.589       0.271
+Full load           4.612      5.491      1.338      0.014      11.454      0.698
+Idle                0.810      0.069      0.268      0.014      1.160       0.002
+960-pixel lines     2.734      2.920      0.883      0.014      6.551       0.271
 ==================  =========  =========  =========  =========  ==========  ======
 
-Idle is 10.8% and 960-pixel lines 57.5% of full load in standard-cell
+Idle is 10.1% and 960-pixel lines 57.2% of full load in standard-cell
 power, against the specification's 15% and 62%. Clock is the dynamic power
 of the clock network (tree buffers and clock gates), registers and logic
 that of the flops and of the other cells; the SRAMs are not in the ratios.
@@ -243,17 +243,15 @@ lumped pin capacitance does (physical design document, section 12.4).
 11 Open items
 =============
 
-What the chip must know of the block's open items (each also in
-``signoff/pending`` or the README):
+What the chip must know of the block's open items and thin margins (each
+also in the README):
 
 - The Liberty views' arcs hold for an sg13g2_buf_4 driving every input and
   have no slew axis. A pin driven much more slowly is timed flat with the
   netlist and SPEF views (section 10).
-- The block's own register skew limit (0.30 ns) holds on placement
-  parasitics at the tree stage but not on the extracted layout, where the
-  core_clk registers spread over 0.431 ns at the slow corner (3.083 to
-  3.514 ns late arrival, release run 20). cfg_clk lies within 0.047 ns of
-  core_clk, within its 0.10 ns. The sign-off's clock checks (port skew
-  within 0.5 ns of the mean, clock slew at registers) pass, and so do setup
-  and hold with the skew as it is.
+- The block's own register skew limit (0.30 ns) is met on the extracted
+  layout with 0.009 ns to spare (0.291 ns, core_clk registers 2.911 to
+  3.201 ns late arrival at the slow corner, run 21), and cfg_clk lies
+  0.026 ns ahead of core_clk. The sign-off's own clock checks (port skew
+  within 0.5 ns of the mean, clock slew at registers) pass with wide margins.
 

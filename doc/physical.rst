@@ -749,46 +749,37 @@ fault fails by over 1 ns.
 13 Results
 ==========
 
-The stages give the figures below for run 18, ``make signoff`` from a clean
-checkout of commit af95e78 (frozen RTL of b7f1a1a). Slack is at the slow
-corner for setup and over both corners for hold, with 5% OCV and the
-uncertainties of section 7, on the flow's constraints. Up to global routing
-the wires are estimated; the detailed-route column is the ECO stage's
-judgement on the flow's own extraction. The sign-off column is the whole
-``signoff run`` of run 18's final layout (run 18 S), whose ECO round had
-been dropped.
+The stages give the figures below for run 21, ``make signoff`` from a
+clean checkout of commit 6f12e16 (release 1.1, frozen RTL of b7f1a1a).
+Slack is at the slow corner for setup and over both corners for hold, with
+5% OCV and the uncertainties of section 7, on the flow's constraints. Up to
+global routing the wires are estimated. The routed column is the flow's
+judgement of the clock-eco stage's layout on its own extraction, the ECO
+column that of the ECO round that was kept, and the sign-off column the
+release run (``signoff run --release``) on the final layout.
 
-===========================  ==========  ==========  ==========  ==========  ==========
-Figure                       Placement   Clock tree  Global      Detailed    Sign-off
-                                                     route       route
-===========================  ==========  ==========  ==========  ==========  ==========
-Setup WNS (ns)               +0.46       met         +0.10       -0.197      -0.031
-Setup TNS (ns)               0.00        0.00        0.00        -0.919      -0.057
-Hold WNS (ns)                            met         +0.03       -0.017      met
+===========================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                       Placement   Clock tree  Global      Routed,     ECO         Sign-off
+                                                     route       clock-eco
+===========================  ==========  ==========  ==========  ==========  ==========  ==========
+Setup WNS (ns)               +0.46       +0.13       +0.07       -0.284      +0.006      +0.168
+Setup TNS (ns)               0.00        0.00        0.00        -1.697      0.000       0
+Hold WNS (ns)                            +0.05       +0.02       -0.038      +0.049      +0.076
 Routing overflow                                     0
-Router violations                                                0
-Cell area with SRAMs (um2)   1,823,360   1,870,305   1,872,904   1,872,985
-===========================  ==========  ==========  ==========  ==========  ==========
+Cell area with SRAMs (um2)   1,823,360   1,866,983   1,869,075                           1,872,441
+===========================  ==========  ==========  ==========  ==========  ==========  ==========
 
 The worst paths run from the write master's command queue head to the W
-data registers, through 31 cells and placement's buffers. The ECO stage of
-commit 5bc7ab1 estimates the nets that a round changes on placement (section
-11.1); on run 18's routed layout one round took the flow's judgement to
-+0.042 ns of setup and +0.050 ns of hold. Run 19 is that commit from a
-clean checkout (runs/15_clean_checkout.rst): its ECO round gave the same
-figures, and its whole sign-off (run 19 S) read setup +0.201 ns and hold
-+0.070 ns.
+data registers, through 31 cells and placement's buffers. The flow's
+judgement reads setup about 0.16 ns worse than the sign-off does, so it is
+the pessimistic one.
 
-The tree stage's estimate and the extraction disagree on the clock: every
-leaf net's registers are clocked 0.04 to 0.29 ns earlier after extraction,
-so the registers' spread of 0.22 ns at the tree stage grows to about 0.42
-ns between leaf-net means. Port skew and clock slew pass in the sign-off;
-the project's own limit of 0.30 ns does not hold on the extracted layout
-(0.446 ns between registers, run 18). A balance round on the extraction
-after routing (``flow/clock_eco.tcl``, trial C2 on run 18's layout) removed
-one balance stage ahead of the latest unit's gate and put one sg13g2_buf_2
-ahead of 86 early leaf nets, which took the registers to 0.277 ns; it is not
-yet a stage of the flow.
+On the routed layout's extraction the core_clk registers spread over
+0.381 ns (2.820 to 3.201 ns), against 0.237 ns at the tree stage. The
+clock-eco stage lengthened 201 leaf nets by one stage each, after which the
+project's clock-tree script read 0.291 ns for core_clk and cfg_clk
+0.026 ns ahead of core_clk, within the limits of 0.30 and 0.10 ns
+(runs/17_clock_balance.rst). The timing ECO left the clock as it was.
 
 The floorplan check (``scripts/check_floorplan.tcl``, ``make
 check-floorplan``) holds the scan-stitched database to the outline,
@@ -800,21 +791,25 @@ eight chains from scan_in to scan_out, every scan flop on one, lengths within
 14 Power
 ========
 
-Run 20's final layout (the release run), extracted, at the typical corner,
-over 12 line times of the testbench's own runs (``scripts/power_ratio.sh``
+Run 21's final layout (release 1.1), extracted, at the typical corner,
+as the power check read it on trial t25b's final database, which is run
+21's byte for byte, over 12 line times of the testbench's own runs (``scripts/power_ratio.sh``
 with six-digit power reports; the split is its ``power_split.txt``):
 
 ==================  =========  =========  =========  =========  ==========  ======
 Load                Clock      Registers  Logic      Leakage    Std cells   SRAMs
                     (mW)       (mW)       (mW)       (mW)       (mW)        (mW)
 ==================  =========  =========  =========  =========  ==========  ======
-Full load           4.598      5.490      1.350      0.014      11.452      0.698
-Idle                0.884      0.069      0.270      0.014      1.236       0.002
-960-pixel lines     2.766      2.920      0.890      0.014      6.589       0.271
+Full load           4.612      5.491      1.338      0.014      11.454      0.698
+Idle                0.810      0.069      0.268      0.014      1.160       0.002
+960-pixel lines     2.734      2.920      0.883      0.014      6.551       0.271
 ==================  =========  =========  =========  =========  ==========  ======
 
-Idle is 10.8% of full load (limit 15%) and 960-pixel lines 57.5% (limit
+Idle is 10.1% of full load (limit 15%) and 960-pixel lines 57.2% (limit
 62%), in standard-cell power. At idle the ungated network still toggles:
 the H-tree, the taps' nets, the balance chains ahead of the unit gates and
-the gates' clock pins (section 10). Activity was annotated on all pins in
-each run.
+the gates' clock pins (section 10). Idle clock power fell from 0.884 mW in
+run 20 to 0.810 mW. The tree stage put in 828 balance stages in place of
+1,048, and the clock-eco stage 201, but how many of each run at idle was
+not counted. Activity was annotated on all
+pins in each run.
