@@ -148,13 +148,14 @@ otherwise.
 Every bench run named above is one of the twelve runs of design.json. The
 sign-off's gate-level check runs all twelve on the synthesized and on the
 final netlist, each with four fills of the registers' unknown start values
-(all ones and three seeds). In run 18 S (``make signoff`` of commit
-af95e78) all 48 runs passed on run 18's final netlist, among them
+(all ones and three seeds). In the release run of release 1.1 (run 21 R,
+``signoff run --release`` on the build of ``make signoff`` of commit
+6f12e16) all 48 runs passed on run 21's final netlist, among them
 ``test=stress``, ``backpressure``, ``workload``, ``regs``, ``errors``,
 ``resets``, ``rows``, ``skew``, ``edges``, ``idle``, ``crop`` and
 ``vectors``. R8 is covered by the floorplan check, which passed in ``make
 test``. S3's chain shift is the project's own simulation (``make
 check-scan-shift``), which passed on the scan-stitched netlist of the same
-flow in ``make test``; its timing in both modes and R2's port budgets are
-checked by the whole sign-off run (run 18 S: hold met in both modes, setup
-open at -0.031 ns in func on two internal endpoints, port skew met).
+flow in ``make test``. Its timing in both modes and R2's port budgets are
+checked by the sign-off (run 21 R: setup and hold met in both modes at
+every corner, port skew met).
