@@ -119,8 +119,8 @@ Power at the typical corner on the routed, extracted layout, each over 12
 line times of the testbench's own runs (full load: run ``workload``; idle:
 run ``idle``, clock running and no pixels; 960-pixel lines at full line
 timing: run ``crop``), with activity annotated on every pin
-(``scripts/power_ratio.sh`` with six-digit power reports, on trial t25b's
-final database, which is run 21's byte for byte):
+(``scripts/power_ratio.sh`` with six-digit power reports, run 21's final
+layout, release 1.1):
 
 ==================  =========  =========  =========  =========  ==========  ======
 Load                Clock      Registers  Logic      Leakage    Std cells   SRAMs
@@ -213,26 +213,23 @@ netlist's slack. A reset timed against a clock instead reads pessimistic by
 the block's clock latency.
 
 The LEF abstract read back clean (3,794.88 x 948.78 um, 601 pin shapes of
-303 pins). The timing views were written from run 20's final database
-(``make signoff`` of release commit 66a8447 from a clean checkout) by the
-recipe of ``make views`` run by hand: extraction, then ``flow/views.tcl``
-and ``flow/view_arcs.tcl`` for each corner. ``scripts/views_read_back.sh``
-then read them back at every corner, and the check's wrong-corner fault
-was run by hand on the same views and failed as it must. The table lists
-the model's slack minus the netlist's over the ports of each check, in ns,
-positive where the model is optimistic.
+303 pins). The views of release 1.1 were written by ``make views`` inside
+``make signoff`` of commit 6f12e16 (run 21), and ``make check-views`` read
+them back at every corner there. The check's wrong-corner fault failed as
+it must. The table lists the model's slack minus the netlist's over the
+ports of each check, in ns, positive where the model is optimistic.
 
 ==========  ===================  ===================  ===================  ===================  ===================
 Corner      Input setup          Input hold           Output setup         Output hold          Reset recovery
 ==========  ===================  ===================  ===================  ===================  ===================
-slow        +0.0029 to +0.0035   +0.0027 to +0.0035   -0.0001 to +0.0000   -0.0001 to +0.0001   +0.0001 to +0.0002
-typ         +0.0023 to +0.0026   +0.0021 to +0.0026   -0.0001 to +0.0001   -0.0001 to +0.0000   +0.0001 to +0.0002
-fast        +0.0019 to +0.0023   +0.0017 to +0.0021   -0.0001 to +0.0001   -0.0001 to +0.0001   +0.0001 to +0.0001
+slow        +0.0030 to +0.0034   +0.0028 to +0.0036   -0.0001 to +0.0001   -0.0001 to +0.0000   +0.0001 to +0.0004
+typ         +0.0023 to +0.0028   +0.0021 to +0.0027   -0.0001 to +0.0001   -0.0001 to +0.0001   +0.0001 to +0.0004
+fast        +0.0019 to +0.0024   +0.0017 to +0.0021   -0.0001 to +0.0000   -0.0001 to +0.0000   +0.0001 to +0.0005
 ==========  ===================  ===================  ===================  ===================  ===================
 
-At the slow corner the resets read 3.079 ns (core_rst_n) and 3.134 ns
-(cfg_rst_n) of slack on the views, as on the netlist, where run 20's
-views had read 6.06 and 6.11 ns.
+Run 20's views, read back the same way, had given the resets 6.06 and
+6.11 ns of slack at the slow corner on the model against about 3.1 ns on
+the netlist. The views of run 21 give the netlist's figures.
 
 The check allows 0.005 ns of optimism and 0.010 ns of pessimism, and every
 port passes at every corner. The small optimism at the inputs comes from

@@ -792,8 +792,7 @@ eight chains from scan_in to scan_out, every scan flop on one, lengths within
 ========
 
 Run 21's final layout (release 1.1), extracted, at the typical corner,
-as the power check read it on trial t25b's final database, which is run
-21's byte for byte, over 12 line times of the testbench's own runs (``scripts/power_ratio.sh``
+over 12 line times of the testbench's own runs (``scripts/power_ratio.sh``
 with six-digit power reports; the split is its ``power_split.txt``):
 
 ==================  =========  =========  =========  =========  ==========  ======

@@ -116,7 +116,9 @@ mutants. With the sign-off bench alone, which is what binds at a release, it
 is met with no margin, because the four mutants that only the monitors catch
 change no port of the block. In the same function run, lock, design and all
 twelve runs of the bench check passed, and the extra bench passed its three
-runs with no mutant switched on.
+runs with no mutant switched on. Release 1.1's runs gave the same
+figures: ``make signoff``'s whole run of commit 6f12e16 (run 21 S) 28 of
+30 and 20 of 20, and its release run (run 21 R) 26 of 30 and 18 of 20.
 
 Three branch points in merge_lane are excluded with their reason in the
 sign-off configuration: a blend with a weight of at most 1.0 stays between

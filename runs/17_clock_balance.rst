@@ -201,3 +201,20 @@ ended::
 with setup +0.168 ns, hold +0.076 ns, 12.06 mW, static IR drop 0.05% on
 each rail, clock slew at registers 124 ps at the typical corner, DRC and
 LVS clean, and the record within 2% of t22a's figures.
+
+``make signoff``'s own whole run of the same build (run 21 S, with the
+kit's extra DRC rules, 862 rules in 6,085 s) ended ``SIGNOFF PASS
+whinchat_hdr: 30 passed`` with the same figures, mutants at 28 of 30 and
+20 of 20 with the extra bench. The project's own checks then passed, each
+with its bad input rejected, and ``make signoff`` exited 0::
+
+    PASS clock_tree core_clk   skew 0.291 ns over 9215 registers (2.911 to 3.201 ns, mean 3.015 ns), limit 0.30 ns
+    PASS clock_tree insertion  cfg_clk 2.989 ns against core_clk 3.015 ns, difference -0.026 ns, limit 0.10 ns
+    PASS power_ratio idle 10.1 % of full load (1.1604 of 11.4540 mW standard-cell power), limit 15 %
+    PASS power_ratio crop 57.2 % of full load (6.5506 of 11.4540 mW standard-cell power), limit 62 %
+    PASS current_density VDD: worst 20.1 % of its limit, 0.201 mA/um on Metal1 at (1887.795, 475.610), limit 1; ...
+    PASS views_read_back model slow: 510 port slacks at most 0.005 ns optimistic and 0.010 ns pessimistic against the flat netlist
+
+The clock skew limit is met by 0.009 ns. What is left lies within leaf
+nets and in the first stage's smaller gain (section 5), and neither was
+worked on further.

@@ -373,13 +373,42 @@ predates the LINE_BEATS clamp of b7f1a1a.
      - 0
      - 0 (router)
      - -
+   * - 21
+     - b7f1a1a
+     - ``make signoff`` from a clean checkout of 6f12e16 (release 1.1):
+       clock-eco stage, ECO round 1 kept; exit 0, every own check passes
+     - +0.006
+     - 0
+     - +0.049
+     - 0
+     - 0 (router)
+     - 1,872,441 (with SRAMs)
+   * - 21 S
+     - b7f1a1a
+     - whole sign-off of run 21 inside ``make signoff``: SIGNOFF PASS, 30
+       passed
+     - +0.168
+     - 0
+     - +0.076
+     - 0
+     - 0 (kit decks with extra rules)
+     - 1,028,700
+   * - 21 R
+     - b7f1a1a
+     - ``signoff run --release`` on run 21: SIGNOFF PASS, 30 passed
+     - +0.168
+     - 0
+     - +0.076
+     - 0
+     - 0 (kit decks, release bars)
+     - 1,028,700
 
 ``signoff.csv`` is written by ``signoff run --record``; the sign-off's
 record check holds each whole run's main figures to it within 2%. It now
 holds the figures of a partial sign-off run (timing, power, bench, routing,
-size and placement checks, ``--only`` without the decks) on the final
-layout of trial t22a (run t22a S), the flow of commit a5290d8, whose tree
-stage the later flow repeats exactly.
+size and placement checks, ``--only`` without the decks, ``--record``) on
+run 21's final layout, which equal those of run 21 S. Run 21 itself was
+held to the figures of the same partial run on trial t22a's layout.
 
 2 Records
 =========

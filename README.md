@@ -18,17 +18,15 @@ them.
 
 ## Status
 
-**Release 1.1 is commit 6f12e16, not yet signed off in full.** Run 21 is
-`make signoff` from a clean checkout of 6f12e16 (8 threads, empty build).
-Its release run, `signoff run --release` on run 21's final database, ended
-`SIGNOFF PASS whinchat_hdr: 30 passed` (setup +0.168 ns, hold +0.076 ns,
-12.06 mW). The whole `signoff run` inside that `make signoff` (run 21 S,
-with the kit's extra DRC rules) and the project's own checks after it were
-still running when this was written, so whether `make signoff` exits 0 is
-open. Trials of the same flow (t25, whose ECO database run 21 reproduced
-byte for byte) passed the project's clock-tree check (core_clk skew
-0.291 ns against 0.30 ns, cfg_clk 0.026 ns ahead of core_clk) and the
-views read-back at all three corners.
+**Release 1.1, commit 6f12e16, is signed off.** Run 21 is `make signoff`
+from a clean checkout of 6f12e16 with an empty build folder at 8 threads.
+It exited 0: its whole `signoff run` (run 21 S, with the kit's extra DRC
+rules) ended `SIGNOFF PASS whinchat_hdr: 30 passed`, and every one of the
+project's own checks after it passed and rejected its bad input. The release
+run, `signoff run --release` on the same build (run 21 R), ended `SIGNOFF
+PASS whinchat_hdr: 30 passed` as well. Later commits add records and
+documents only. The release notes are `doc/release_notes.rst`, and
+`signoff/pending` is empty.
 
 Release 1.0 is commit 66a8447 (a `v1.0` tag was made only in a local
 checkout and is not in this repository). Its release run passed the
@@ -40,54 +38,62 @@ balance on the extraction is a stage of make's flow (`make clock-eco`),
 the ECO stage repairs SRAM input slew, and the Liberty views carry the 5%
 derate (physical design document, sections 10 to 12).
 
+Thin margins that an integrator should know: the own clock skew limit is
+met by 0.009 ns (0.291 ns against 0.30 ns), the Liberty views are up to
+0.0036 ns optimistic at the inputs (within the read-back's stated 0.005 ns)
+and have no slew axis, and the all-mutants bar at a release is met with no
+margin (26 of 30 with the sign-off bench alone; two survivors change
+nothing that the specification defines).
+
 Closed: the specification and its documents; the frozen RTL (b7f1a1a) and
 outline; the bench with every run passing on RTL, the synthesized and the
 final netlist; coverage and mutant bars; constraints for the func and shift
-modes; the flow from synthesis to GDS with a designed clock distribution;
-every check of the sign-off; idle and 960-pixel power on the extracted
-layout; the LEF abstract and its read-back. Open: run 21's whole sign-off
-run and own checks, until its `make signoff` ends.
+modes; the flow from synthesis to GDS with a designed clock distribution and
+its balance on the extraction; every check of the sign-off; the project's
+own checks, clock skew and views among them; idle and 960-pixel power on the
+extracted layout; the hand-off views and the integration notes. Open:
+nothing in `signoff/pending`.
 
 ## Targets and results
 
-Figures from release 1.0's release run (run 20, commit 66a8447; `signoff
-run --release`) and the project's own checks on run 20's build, unless a row
-names another run. Release 1.1's release run (run 21 R, commit 6f12e16)
-read setup +0.168 ns, hold +0.076 ns, 12.06 mW, IR 0.05%, clock slew
-124 ps, DRC and LVS clean, mutants 86.7% and 90%, coverage 100% and 100%;
-this table takes its figures once run 21's own checks have run.
+Figures from release 1.1's release run (run 21 R: `signoff run --release`
+on the build of `make signoff` of commit 6f12e16), from the whole sign-off
+run inside that `make signoff` (run 21 S), and from the project's own
+checks that `make signoff` ran after it, unless a row names another run.
+`runs/signoff.csv` holds the figures of a partial sign-off run on trial
+t22a's layout, to which run 21's figures keep within 2%.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, in the release run and in `make signoff`'s whole run | release run 20; run 20 S |
-| Setup at the slow corner, func | >= 0 ns at 8.340 ns | +0.201 ns | release run 20 |
-| Hold, both modes, every corner | >= 0 ns | +0.070 ns | release run 20 |
-| Port skew | within 0.5 ns of the mean at port registers | met | release run 20 |
-| Clock slew at registers | 150 ps at the typical corner | met | release run 20 |
-| Slew, capacitance, fanout, port buffers | within the limits | met | release run 20 |
-| DRC (kit decks) | clean | clean, with the kit's extra rules in run 20 S (the release bars leave them out) | release run 20; run 20 S |
-| LVS | clean | clean (SRAMs as black boxes) | release run 20 |
-| Antennas, routing | none | none | release run 20 |
-| Static IR drop | <= 3% per rail | 0.05% (0.56 mV VDD, 0.58 mV VSS) | release run 20 |
-| Full-load power | for the record | 12.06 mW in the sign-off's workload window; over the project's 12-line window 11.45 mW of standard cells (clock 4.60, registers 5.49, logic 1.35, leakage 0.01 mW) and 0.70 mW of SRAMs | release run 20; own check on run 20 |
-| Idle power | <= 15% of full load | 10.8% (1.24 of 11.45 mW) | own check on run 20 |
-| 960-pixel-line power | <= 62% of full load | 57.5% (6.59 of 11.45 mW); 57.3% with the three-digit reports of 66a8447 | own check on run 20 |
-| Flops behind clock gates | >= 90% | 99.84% | own check on run 20 |
-| Operand isolation | no operand toggles while a lane is empty | 0 changes | own check on run 20 |
-| Current density | within the technology LEF's DCCURRENTDENSITY | 18.9% of the limit at worst | own check on run 20 |
-| Clock skew and insertion (own limits) | 0.30 ns; cfg_clk within 0.10 ns of core_clk | 0.431 ns: **missed**; cfg_clk 0.047 ns ahead: met; 0.277 ns after trial C2 | own check on run 20; trial C2 |
-| Views read back | LEF and Liberty as a user reads them; Liberty at most 0.005 ns optimistic and 0.010 ns pessimistic | LEF clean; Liberty +0.0035 ns optimistic at worst, -0.0001 ns pessimistic | own check on views of run 20's final database |
-| Throughput | merge_rate_pct 100 | 100 | release run 20 |
-| Bench runs, gate-level runs | all pass | 12 runs pass on RTL; 48 runs (12, four register fills) on each netlist | release run 20 |
-| Equivalence, RTL against netlist | pass | pass | release run 20 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | release run 20 |
-| Line and branch coverage | 90% | 100%, 100% (3 of 585 points excluded with reason) | release run 20 |
-| Cells | at most 60,000 | 49,889 synthesized; about 38,100 without buffers and ties at KNEES 8, against the specification's planned 30,000 (per-unit table in the specification, section 13) | release run 20 |
-| Outline | 4:1 rectangle, fixed at RTL freeze | 3,794.88 x 948.78 um die, 3,759.36 x 910.98 um core | release run 20 |
-| Core utilization | 52% at the start | 53% after placement, 55% final (cells with SRAMs) | run 20 stage reports |
-| Scan | 8 chains of about equal length, each shifting end to end | 8 chains of 1,165 to 1,166 flops, one lockup latch; every chain shifts end to end in simulation | own check on run 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, in the release run and in `make signoff`'s whole run | 21 R; 21 S |
+| Setup at the slow corner, func | >= 0 ns at 8.340 ns | +0.168 ns | 21 R, 21 S |
+| Hold, both modes, every corner | >= 0 ns | +0.076 ns | 21 R, 21 S |
+| Port skew | within 0.5 ns of the mean at port registers | 0.077 ns at worst (core_clk, slow) | 21 R |
+| Clock slew at registers | 150 ps at the typical corner | 124 ps | 21 R |
+| Slew, capacitance, fanout, port buffers | within the limits | met | 21 R |
+| DRC (kit decks) | clean | clean, with the kit's extra rules in run 21 S (862 rules; the release bars run 590) | 21 R; 21 S |
+| LVS | clean | clean (SRAMs as black boxes) | 21 R |
+| Antennas, routing | none | none | 21 R |
+| Static IR drop | <= 3% per rail | 0.05% (0.59 mV VDD, 0.58 mV VSS) | 21 R |
+| Full-load power | for the record | 12.06 mW in the sign-off's workload window; over the project's 12-line window 11.45 mW of standard cells (clock 4.61, registers 5.49, logic 1.34, leakage 0.01 mW) and 0.70 mW of SRAMs | 21 R; own check |
+| Idle power | <= 15% of full load | 10.1% (1.16 of 11.45 mW) | own check |
+| 960-pixel-line power | <= 62% of full load | 57.2% (6.55 of 11.45 mW) | own check |
+| Flops behind clock gates | >= 90% | 99.84% | own check |
+| Operand isolation | no operand toggles while a lane is empty | 0 changes | own check |
+| Current density | within the technology LEF's DCCURRENTDENSITY | 20.1% of the limit at worst (VDD, Metal1), 0 segments over | own check |
+| Clock skew and insertion (own limits) | 0.30 ns; cfg_clk within 0.10 ns of core_clk | 0.291 ns; cfg_clk 0.026 ns ahead of core_clk | own check |
+| Views read back | LEF and Liberty as a user reads them; Liberty at most 0.005 ns optimistic and 0.010 ns pessimistic | LEF clean; Liberty at most +0.0036 ns optimistic (input hold, slow) and 0.0001 ns pessimistic, every port and both resets compared at all three corners | own check |
+| Throughput | merge_rate_pct 100 | 100 | 21 R |
+| Bench runs, gate-level runs | all pass | 12 runs pass on RTL; 48 runs (12, four register fills) on each netlist | 21 R |
+| Equivalence, RTL against netlist | pass | pass | 21 R |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 90% with the sign-off bench alone (release bars); 93.3% and 100% with the extra bench | 21 R; 21 S |
+| Line and branch coverage | 90% | 100% of 1,078 lines, 100% of 417 branches (3 points excluded with reason) | 21 R |
+| Cells | at most 60,000 | 49,889 synthesized; about 38,100 without buffers and ties at KNEES 8, against the specification's planned 30,000 (per-unit table in the specification, section 13) | 21 R |
+| Outline | 4:1 rectangle, fixed at RTL freeze | 3,794.88 x 948.78 um die, 3,759.36 x 910.98 um core | 21 R |
+| Core utilization | 52% at the start | 53% after placement, 55% final (cells with SRAMs) | run 21 stage reports |
+| Scan | 8 chains of about equal length, each shifting end to end | 8 chains of 1,165 to 1,166 flops, one lockup latch; every chain shifts end to end in simulation | own check |
 
-The sign-off reads the worst path 0.17 ns better than the flow's own
+The sign-off reads the worst path 0.16 ns better than the flow's own
 extraction does, so the flow's judgement is the pessimistic one.
 
 ## Tools
