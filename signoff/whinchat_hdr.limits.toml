@@ -115,3 +115,13 @@ min    = 100
 figure = "die_area_um2"
 min    = 3600505
 max    = 3600507
+
+# ------------------------------------------------------------------
+# Power at full load
+# ------------------------------------------------------------------
+
+# power recovery of release 1.2: the workload's power at the typical
+# corner, 10% below release 1.1's 12.06 mW
+[[goal]]
+figure = "power_mw"
+max    = 10.85

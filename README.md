@@ -25,8 +25,18 @@ rules) ended `SIGNOFF PASS whinchat_hdr: 30 passed`, and every one of the
 project's own checks after it passed and rejected its bad input. The release
 run, `signoff run --release` on the same build (run 21 R), ended `SIGNOFF
 PASS whinchat_hdr: 30 passed` as well. Later commits add records and
-documents only. The release notes are `doc/release_notes.rst`, and
-`signoff/pending` is empty.
+documents only. The release notes are `doc/release_notes.rst`.
+
+**Release 1.2 (power recovery) is open.** The specification's limits now
+add a goal of at most 10.85 mW for power_mw, 10% below release 1.1's
+12.06 mW. Nothing in the design has changed for it yet, so a sign-off run
+of the current commit ends SIGNOFF OPEN with that one row in `tb/pending`
+(the project's only pending list). Run 21's final layout was rebuilt from
+commit 30429d9 on a new machine and its power check reproduced 11.454 mW
+of standard-cell power and 0.698 mW in the SRAMs at full load.
+`scripts/power_elements.tcl` (power by clock-network element and the
+gates' open cycles) is committed but has not yet run to its end: its
+first run stopped on a command that this OpenROAD lacks.
 
 Release 1.0 is commit 66a8447 (a `v1.0` tag was made only in a local
 checkout and is not in this repository). Its release run passed the
@@ -52,7 +62,7 @@ modes; the flow from synthesis to GDS with a designed clock distribution and
 its balance on the extraction; every check of the sign-off; the project's
 own checks, clock skew and views among them; idle and 960-pixel power on the
 extracted layout; the hand-off views and the integration notes. Open:
-nothing in `signoff/pending`.
+the power goal of release 1.2, listed in `tb/pending`.
 
 ## Targets and results
 
@@ -60,8 +70,8 @@ Figures from release 1.1's release run (run 21 R: `signoff run --release`
 on the build of `make signoff` of commit 6f12e16), from the whole sign-off
 run inside that `make signoff` (run 21 S), and from the project's own
 checks that `make signoff` ran after it, unless a row names another run.
-`runs/signoff.csv` holds the figures of a partial sign-off run on trial
-t22a's layout, to which run 21's figures keep within 2%.
+`runs/signoff.csv` holds run 21's figures, recorded by a partial sign-off
+run (`--record`) on run 21's final layout (commit 30429d9).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
