@@ -66,7 +66,7 @@ set_propagated_clock [all_clocks]
 read_spef $::env(CHECK_SPEF)
 
 set block  [ord::get_db_block]
-set corner [sta::cmd_corner]
+set corner [sta::cmd_scene]
 
 # ------------------------------------------------------------------
 # Clock network topology
