@@ -34,9 +34,12 @@ of the current commit ends SIGNOFF OPEN with that one row in `tb/pending`
 (the project's only pending list). Run 21's final layout was rebuilt from
 commit 30429d9 on a new machine and its power check reproduced 11.454 mW
 of standard-cell power and 0.698 mW in the SRAMs at full load.
-`scripts/power_elements.tcl` (power by clock-network element and the
-gates' open cycles) is committed but has not yet run to its end: its
-first run stopped on a command that this OpenROAD lacks.
+`scripts/power_elements.tcl` split that power by clock-network element
+and counted each gate's open cycles (`runs/18_power_elements.rst`, commit
+76c3a1e): leaf buffers 3.24 mW and registers' clock pins 3.40 mW, balance
+stages 0.48 mW, trunk 0.28 mW; 12 gates are open in cycles in which none
+of their registers can change. No design change, tree-stage trial or
+routed run for release 1.2 has been made yet.
 
 Release 1.0 is commit 66a8447 (a `v1.0` tag was made only in a local
 checkout and is not in this repository). Its release run passed the
