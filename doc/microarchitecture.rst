@@ -114,11 +114,17 @@ The pipeline never stalls. Each unit sits behind one clock_gate near the
 root of the clock tree, whose enable is true in every cycle in which the unit
 has work arriving or in flight (for a pipeline, the input valid or any stage
 valid). Below it, each stage register group is clocked through a clock_gate
-whose enable is the valid of the data entering it. Valid bits and control
-flops sit behind the unit gate, which is open whenever they can change. Only
-the reset synchronizers, the phase toggle and its two samples, the encoder's
-idle timer gate and the SRAM clock pins stay on the free-running clocks, so
-the ungated part of the tree is small at idle. Multiplier operand registers
+whose enable is the valid of the data entering it. In pix_rx, the line store,
+the merge lanes, the companders and the tile encoder, the valid bits and
+control flops sit behind a gate of their own below the unit gate. Its enable
+is true in the cycles in which one of them can change, so a full valid chain
+or a line in mid-stream passes no edge to them. Where the exact test needs an
+adder or a wide compare, the enable is widened to a simple superset (in
+pix_rx and the tile encoder, the last beat of every tile). In the write
+master, the bit packer and the SRAM wrappers these flops sit behind the unit
+gate itself. Only the reset synchronizers, the phase toggle and its two
+samples, the encoder's idle timer gate and the SRAM clock pins stay on the
+free-running clocks, so the ungated part of the tree is small at idle. Multiplier operand registers
 load only on a valid sample. An SRAM read is requested in one cycle, its data is
 captured at the pin at the next edge, and it is used in the cycle after that.
 

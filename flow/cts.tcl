@@ -6,7 +6,7 @@
 #
 #   port -> root -> centre -> 2 half-trunk nodes -> 4 taps      (H-tree)
 #   tap  -> unit clock gates, SRAM clock buffers, free-register clusters
-#   gate -> balance delay -> leaf tree built by the tree builder -> flops
+#   gate -> balance delay -> leaf tree of clusters of eight -> flops
 #
 # The ungated network is the H-tree, the taps' nets and the clock pins
 # of the unit gates, the SRAMs and the few free registers. Every balance
@@ -234,7 +234,7 @@ proc build_htree {net prefix cell_tap cell_trunk root_x root_y} {
 
 set port_box [$core_port getBBox]
 set core_port_x [micron [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
-build_htree $core_net clk_core sg13g2_buf_8 sg13g2_buf_16 $core_port_x [expr {$core_y1 - 4.0}]
+build_htree $core_net clk_core sg13g2_buf_8 sg13g2_buf_8 $core_port_x [expr {$core_y1 - 4.0}]
 
 # ------------------------------------------------------------------
 # cfg_clk: the same path to the west tap
@@ -260,10 +260,10 @@ set path {}
 for {set level [expr {$levels - 1}]} {$level >= 0} {incr level -1} {
     set name [expr {$level == 0 ? "clk_cfg_centre" : "clk_cfg_l${level}_0"}]
     set x [expr {$level == 0 ? $centre_x : [node_x $level 0]}]
-    buffer_loads $cfg_net [loads_of $cfg_net] sg13g2_buf_16 $x [expr {$spine_y + $offset}] $name
+    buffer_loads $cfg_net [loads_of $cfg_net] sg13g2_buf_8 $x [expr {$spine_y + $offset}] $name
 }
 set cfg_box [$cfg_port getBBox]
-buffer_loads $cfg_net [loads_of $cfg_net] sg13g2_buf_16 \
+buffer_loads $cfg_net [loads_of $cfg_net] sg13g2_buf_8 \
     [micron [expr {([$cfg_box xMin] + [$cfg_box xMax]) / 2}]] [expr {$core_y1 - 4.0}] clk_cfg_root
 
 # ------------------------------------------------------------------
@@ -315,10 +315,11 @@ note "register groups beside gates, own buffer" $direct_buffers
 # Leaf trees below the gates
 # ------------------------------------------------------------------
 
-# The tree builder builds one tree on each gate's output and on each
-# free-register cluster, and nothing above them: listed nets only, so it
-# neither buffers the H-tree again nor balances across the gates. The
-# kit's fanout limit of 8 holds on clock nets too.
+# Each gate's registers get a tree of clusters of at most eight, built
+# bottom up by place (split below). Release 1.1 let the tool's tree
+# builder do this, and its balanced trees took 3,234 buffers for about
+# 9,600 sinks, 3.24 mW of 11.45 at full load. The kit's fanout limit of 8
+# holds on clock nets too.
 set leaf_nets {}
 foreach net [$block getNets] {
     set driver [driver_of $net]
@@ -330,21 +331,26 @@ foreach net [$block getNets] {
 }
 note "gate output and register-group nets" [llength $leaf_nets]
 
+# a gate with few but spread registers drives one buffer beside it
 set before [llength [$block getInsts]]
-clock_tree_synthesis \
-    -clk_nets                     [join $leaf_nets " "] \
-    -buf_list                     {sg13g2_buf_4 sg13g2_buf_8} \
-    -root_buf                     sg13g2_buf_4 \
-    -tree_buf                     sg13g2_buf_4 \
-    -sink_clustering_buffer       sg13g2_buf_4 \
-    -sink_clustering_enable \
-    -sink_clustering_size         8 \
-    -sink_clustering_max_diameter 100 \
-    -apply_ndr                    none
+set spread_buffers 0
+foreach name $leaf_nets {
+    set net [$block findNet $name]
+    $net setSigType CLOCK
+    set driver [driver_of $net]
+    if {![is_gate [$driver getInst]]} continue
+    set loads [loads_of $net]
+    if {[llength $loads] > 8} continue
+    set entries {}
+    foreach iterm $loads { lappend entries [iterm_xy $iterm] }
+    set span [tcl::mathop::+ {*}[extent [concat $entries [list [iterm_xy $driver]]]]]
+    if {$span <= 60.0} continue
+    lassign [iterm_xy $driver] x y
+    buffer_loads $net $loads sg13g2_buf_4 $x $y clk_gate_out_spread_[incr spread_buffers]
+}
 note "leaf tree buffers" [expr {[llength [$block getInsts]] - $before}]
 
-# The builder leaves a unit gate's output unbuffered when its sinks are
-# stage gates, and an sg13g2_slgcp_1 driving them over their spread gave
+# A unit gate's output drives stage gates, and an sg13g2_slgcp_1 driving them over their spread gave
 # 0.95 ns of slew after extraction (run 13). Every gate that drives other
 # gates therefore first drives one sg13g2_buf_8 beside it. Run 20 applied
 # this only where the net was split as well, so u_compander1's unit gate,
@@ -363,10 +369,11 @@ foreach net [$block getNets] {
     buffer_loads $net $loads sg13g2_buf_8 $x $y clk_gate_out_[incr gate_buffers]
 }
 
-# The builder can leave a net with more than 8 loads. Its loads are split
-# by place into groups of 8, each behind a buffer of its own.
+# A net with more than 8 loads is split by place into groups of 8, each
+# behind a buffer of its own, and the buffers are grouped again in the
+# next round.
 set split_buffers 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
     set split 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
@@ -388,27 +395,74 @@ for {set round 0} {$round < 3} {incr round} {
 note "clock nets split to fanout 8" $split_buffers
 note "gate outputs buffered before a split" $gate_buffers
 
-# A gate's registers can lie far apart, and the builder then left leaf nets
-# of up to eight registers spanning up to 1 mm, with up to 0.42 ns of clock
-# slew at the slow corner. The buffer of such a net is made stronger by its
-# span (width plus height): sg13g2_buf_8 beyond 150 um, sg13g2_buf_16
-# beyond 400 um.
-set upsized 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [driver_of $net]
-    if {$driver eq ""} continue
-    set inst [$driver getInst]
-    if {[[$inst getMaster] getName] ne "sg13g2_buf_4"} continue
-    set entries {}
-    foreach iterm [loads_of $net] { lappend entries [iterm_xy $iterm] }
-    set span [tcl::mathop::+ {*}[extent [concat $entries [list [iterm_xy $driver]]]]]
-    if {$span <= 150.0} continue
-    set cell [expr {$span > 400.0 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
-    $inst swapMaster [[ord::get_db] findMaster $cell]
-    incr upsized
+# Leaf buffers are sized by the slew that they give, smallest first.
+# Release 1.1 sized them by span (buf_8 beyond 150 um, buf_16 beyond
+# 400 um), and the leaf buffers were then 3.24 mW of 11.45 at full load.
+# A net with register clock pins is held to 0.19 ns at the slow corner on
+# the placement estimate, which gave 124 ps at the typical corner after
+# extraction in release 1.1 (the limit is 150 ps). A net that drives
+# buffers only is held to the flow's slew limit less a margin.
+set leaf_sizes      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_min_size   sg13g2_buf_2
+set register_slew   0.19
+set buffer_slew     0.35
+
+proc leaf_driver_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        set name [$inst getName]
+        if {[string match clk_core_* $name] || [string match clk_cfg_* $name]
+            || [string match clk_sram_* $name] || [string match clk_gate_delay_* $name]} continue
+        if {[lsearch -exact $::leaf_sizes [[$inst getMaster] getName]] < 0} continue
+        lappend nets $net
+    }
+    return $nets
 }
-note "leaf buffers made stronger for their span" $upsized
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    set registers 0
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf* [[$inst getMaster] getName]]} { set registers 1 }
+        set slew [get_property [sta_pin $iterm] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    return [list $worst $registers]
+}
+
+set leaf_nets [leaf_driver_nets]
+foreach net $leaf_nets {
+    [[driver_of $net] getInst] swapMaster [[ord::get_db] findMaster $leaf_min_size]
+}
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set upsized 0
+    foreach net $leaf_nets {
+        lassign [worst_load_slew $net] slew registers
+        set limit [expr {$registers ? $register_slew : $buffer_slew}]
+        if {$slew <= $limit} continue
+        set inst [[driver_of $net] getInst]
+        set index [lsearch -exact $leaf_sizes [[$inst getMaster] getName]]
+        if {$index < 0 || $index >= [llength $leaf_sizes] - 1} continue
+        $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$index + 1}]]]
+        incr upsized
+    }
+    note "leaf sizing round $round" "$upsized buffers made one size stronger"
+    if {!$upsized} break
+}
+foreach size $leaf_sizes {
+    set count 0
+    foreach net $leaf_nets {
+        if {[[[[driver_of $net] getInst] getMaster] getName] eq $size} { incr count }
+    }
+    note "leaf buffers $size" $count
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -424,9 +478,11 @@ estimate_parasitics -placement
 # that all registers below it still lack, less what was put in above it.
 # Gaps over 0.9 ns take sg13g2_dlygate4sd3_1 stages first, the rest
 # sg13g2_buf_2 stages. A stage is counted at its measured delay (the
-# first round assumes the top of its range), rounded down in the first and
-# last rounds and to the nearest in between, so that a round rather puts in
-# too little, and the next round reads the arrivals again.
+# first round assumes the top of its range) and rounded down in every
+# round, so that a round rather puts in too little and the next round
+# reads the arrivals again. Rounding to the nearest in the middle rounds
+# put a 0.1 ns stage on every leaf net 0.07 ns early, 156 stages more on
+# the clustered trees (trial t3e against t3c, 2,010 against 1,854).
 set ::clock_tree_built 1
 set ::stage_cell  sg13g2_buf_2
 set ::stage_delay 0.40
@@ -536,13 +592,11 @@ proc balance_round {round} {
         if {$gap > 0.9} {
             set bulk [expr {int(floor(($gap - 0.1) / $::bulk_delay))}]
         }
-        # rounded down while the stage delay is a guess, to the nearest
-        # once it is measured
         set driver [driver_of $net]
         set at_gate [expr {$driver ne "" && [is_gate [$driver getInst]]}]
         set step [expr {$at_gate ? $::gate_stage_delay : $::stage_delay}]
         set rest [expr {($gap - $bulk * $::bulk_delay) / $step}]
-        set stages [expr {$round == 1 || $round == $::balance_rounds ? int(floor($rest)) : int(floor($rest + 0.3))}]
+        set stages [expr {int(floor($rest))}]
         if {$bulk + $stages > 0} {
             dict set added $net [expr {$bulk * $::bulk_delay + $stages * $step}]
             lappend plan [list $net $bulk $stages [dict get $latest $net] $at_gate]
@@ -630,6 +684,47 @@ proc all_free {net} {
     }
     return 1
 }
+
+# Leaf-net arrivals before the balance, latest first
+proc leaf_means {} {
+    set sums [dict create]
+    set counts [dict create]
+    dict for {iterm arrival} [register_arrivals] {
+        set net [$iterm getNet]
+        dict incr counts $net
+        dict set sums $net [expr {([dict exists $sums $net] ? [dict get $sums $net] : 0.0) + $arrival}]
+    }
+    set means [dict create]
+    dict for {net sum} $sums { dict set means $net [expr {$sum / [dict get $counts $net]}] }
+    return $means
+}
+
+proc write_leaf_report {file} {
+    set stream [open $file w]
+    puts $stream [format "%-8s %-6s %-5s %-14s %s" "mean ns" loads depth driver net]
+    set rows {}
+    dict for {net mean} [leaf_means] {
+        set depth 0
+        set up $net
+        set gate ""
+        while {$up ne "" && $depth < 60} {
+            set driver [driver_of $up]
+            if {$driver eq ""} break
+            if {[is_gate [$driver getInst]]} { set gate [[$driver getInst] getName]; break }
+            incr depth
+            set up [parent_net $up]
+        }
+        set driver [driver_of $net]
+        lappend rows [list $mean [llength [loads_of $net]] $depth [[[$driver getInst] getMaster] getName] "[$net getName] ($gate)"]
+    }
+    foreach row [lsort -real -decreasing -index 0 $rows] {
+        puts $stream [format "%-8.3f %-6d %-5d %-14s %s" {*}$row]
+    }
+    close $stream
+}
+
+estimate_parasitics -placement
+write_leaf_report $reports/leaf_arrivals.rpt
 
 set ::balance_rounds 6
 for {set round 1} {$round <= $::balance_rounds} {incr round} {

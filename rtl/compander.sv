@@ -50,7 +50,20 @@ module compander #(
         .gclk      (unit_clk)
     );
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    // the valid chain holds while every stage is full
+    logic valid_change;
+    logic valid_clk;
+
+    assign valid_change = ~&valid;
+
+    clock_gate u_valid_gate (
+        .clk       (unit_clk),
+        .enable    (valid_change),
+        .test_mode (test_mode),
+        .gclk      (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk or negedge rst_n) begin
         if (!rst_n) begin
             valid[STAGES:1] <= '0;
         end else begin

@@ -53,6 +53,23 @@ module line_store (
     assign long_beat  = rx_valid & ~rx_short;
     assign short_beat = rx_valid & rx_short;
 
+    // Tags, errors and valids change only at a line's first or last beat or
+    // while the read pipeline fills or drains. A first beat opens the gate
+    // whatever its lookup finds, which keeps the tag compare out of the enable.
+    logic merge_active;
+    logic state_change;
+    logic state_clk;
+
+    assign state_change = (rx_valid & (rx_first | rx_last)) | err_skew | err_no_long
+                        | ((short_beat & merge_active) != valid1) | (valid1 != valid2) | (valid2 != mg_valid);
+
+    clock_gate u_state_gate (
+        .clk       (unit_clk),
+        .enable    (state_change),
+        .test_mode (test_mode),
+        .gclk      (state_clk)
+    );
+
     // ------------------------------------------------------------
     // Slot tags
     // ------------------------------------------------------------
@@ -89,7 +106,7 @@ module line_store (
     // Valid only once the whole line is stored. Long row 0 starts a frame
     // and clears every slot, so a short row 0 whose long row was lost finds
     // no stale row of the last frame and reports no long line, not skew.
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
         if (!rst_n) begin
             tag_valid <= 4'd0;
         end else if (long_start & (rx_line == 11'd0)) begin
@@ -111,7 +128,6 @@ module line_store (
     logic        row_match;
     logic        row_newer;
     logic        accept;
-    logic        merge_active;
     logic        merging;
 
     assign lookup    = short_beat & rx_first;
@@ -122,7 +138,7 @@ module line_store (
     assign accept    = hit_valid & row_match;
     assign merging   = short_beat & (rx_first ? accept : merge_active);
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
         if (!rst_n) begin
             merge_active <= 1'b0;
             err_skew     <= 1'b0;
@@ -231,7 +247,7 @@ module line_store (
     logic        odd2;
     logic        delay2_clk;
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
         if (!rst_n) begin
             valid1   <= 1'b0;
             valid2   <= 1'b0;

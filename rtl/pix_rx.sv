@@ -33,7 +33,9 @@ module pix_rx (
     // ------------------------------------------------------------
 
     logic in_valid;
+    logic in_last;
     logic line_open;
+    logic line_ok;
     logic rx_busy;
     logic unit_clk;
 
@@ -49,13 +51,28 @@ module pix_rx (
         .gclk      (unit_clk)
     );
 
+    // Mid-line beats leave the line and event flops as they are. The beat
+    // after each tile's beat 14 is clocked as if it could be the line's last,
+    // which keeps the adder of the exact check out of the enable.
+    logic line_steady;
+    logic event_clk;
+
+    assign line_steady = s_axis_tvalid & in_valid & line_open & line_ok & ~in_last & (rx_beat[3:0] != 4'hE)
+                       & rx_valid & ~frame_start & ~err_protocol;
+
+    clock_gate u_event_gate (
+        .clk       (unit_clk),
+        .enable    (~line_steady),
+        .test_mode (test_mode),
+        .gclk      (event_clk)
+    );
+
     // ------------------------------------------------------------
     // Input register
     // ------------------------------------------------------------
 
     logic [23:0] in_data;
     logic [12:0] in_user;
-    logic        in_last;
     logic        input_clk;
 
     clock_gate u_input_gate (
@@ -71,7 +88,7 @@ module pix_rx (
         in_last <= s_axis_tlast;
     end
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge event_clk or negedge rst_n) begin
         if (!rst_n) begin
             in_valid <= 1'b0;
         end else begin
@@ -85,7 +102,6 @@ module pix_rx (
     // Line framing and checks
     // ------------------------------------------------------------
 
-    logic       line_ok;
     logic       first_beat;
     logic       frame_mismatch;
     logic [9:0] next_beat;
@@ -119,7 +135,7 @@ module pix_rx (
 
     assign forward = start_ok | continue_ok;
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge event_clk or negedge rst_n) begin
         if (!rst_n) begin
             line_open <= 1'b0;
             line_ok   <= 1'b0;
@@ -169,7 +185,7 @@ module pix_rx (
     // Events
     // ------------------------------------------------------------
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge event_clk or negedge rst_n) begin
         if (!rst_n) begin
             rx_valid     <= 1'b0;
             frame_start  <= 1'b0;

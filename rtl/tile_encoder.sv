@@ -80,18 +80,44 @@ module tile_encoder (
         .gclk      (unit_clk)
     );
 
+    // Within a line and a pass the valid and pairing flops hold. Beat 15 of
+    // each tile, in either counter, is clocked as if it could end the row,
+    // which keeps the tile count compares out of the enable.
+    logic [9:0]  pass_count;
+    logic [9:0]  live_count;
+    logic        input_first;
+    logic        valid_uniform;
+    logic        pass_steady;
+    logic        live_steady;
+    logic        encoder_steady;
+    logic        state_clk;
+
+    assign valid_uniform = {pass_active, fetch_valid, align_valid, residual_valid, total_valid}
+                        == {fetch_valid, align_valid, residual_valid, total_valid, code_valid};
+    assign pass_steady   = ~pass_active | (pass_count[3:0] != 4'hF);
+    assign live_steady   = ~live_on | (input_valid & (live_count[3:0] != 4'hF));
+
+    assign encoder_steady = (px_valid == input_valid) & ~px_first & ~input_first & ~idle_done & ~err_protocol
+                          & valid_uniform & pass_steady & live_steady;
+
+    clock_gate u_state_gate (
+        .clk       (unit_clk),
+        .enable    (~encoder_steady),
+        .test_mode (test_mode),
+        .gclk      (state_clk)
+    );
+
     // ------------------------------------------------------------------
     // Input register
     // ------------------------------------------------------------------
 
-    logic        input_first;
     logic [10:0] input_line;
     logic [5:0]  input_tiles;
     logic [23:0] input_data;
     logic        input_clk;
     logic        line_clk;
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
         if (!rst_n) begin
             input_valid <= 1'b0;
             input_first <= 1'b0;
@@ -132,7 +158,6 @@ module tile_encoder (
     logic [10:0] pending_line;
     logic [5:0]  pending_tiles;
 
-    logic [9:0]  pass_count;
     logic [5:0]  pass_tiles;
     logic        pass_even_stored;
     logic        pass_odd_stored;
@@ -142,7 +167,6 @@ module tile_encoder (
     logic [9:0]  pass_index;
     logic [23:0] pass_summary;
 
-    logic [9:0]  live_count;
     logic [5:0]  live_tiles;
     logic [10:0] live_line;
     logic        live_store;
@@ -236,7 +260,7 @@ module tile_encoder (
     assign beat_position.tile_end   = &pass_count[3:0];
 
     // pairing state
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_valid <= 1'b0;
             pass_active   <= 1'b0;
@@ -309,9 +333,10 @@ module tile_encoder (
         pass_index       <= go_index;
     end
 
+    // set by a missing beat, cleared at the next pass's start
     clock_gate u_pass_missing_gate (
         .clk       (unit_clk),
-        .enable    (beat_valid),
+        .enable    (pass_go | beat_missing),
         .test_mode (test_mode),
         .gclk      (pass_missing_clk)
     );
@@ -370,11 +395,14 @@ module tile_encoder (
     // idle timer for the flush of a pending row
     logic idle_clk;
 
-    assign idle_done = idle_count == FLUSH_IDLE_CYCLES;
+    logic idle_change;
+
+    assign idle_done   = idle_count == FLUSH_IDLE_CYCLES;
+    assign idle_change = beat_seen ? (idle_count != 14'd0) : ~idle_done;
 
     clock_gate u_idle_gate (
         .clk       (clk),
-        .enable    (beat_seen | ~idle_done),
+        .enable    (idle_change),
         .test_mode (test_mode),
         .gclk      (idle_clk)
     );
@@ -446,7 +474,7 @@ module tile_encoder (
     logic [23:0] align_data;
     logic        align_clk;
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_valid <= 1'b0;
             align_valid <= 1'b0;
@@ -544,7 +572,7 @@ module tile_encoder (
                                                  : {difference[i][11:0], 1'b0};
     end
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
         if (!rst_n) begin
             residual_valid <= 1'b0;
         end else begin
@@ -588,7 +616,7 @@ module tile_encoder (
                     + {2'd0, residual_mapped[2]}
                     + {2'd0, residual_mapped[3]};
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
         if (!rst_n) begin
             total_valid <= 1'b0;
         end else begin
@@ -638,7 +666,7 @@ module tile_encoder (
     logic [91:0] beat_codes;
     logic [19:0] beat_lengths;
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
         if (!rst_n) begin
             code_valid <= 1'b0;
         end else begin

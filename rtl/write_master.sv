@@ -439,9 +439,10 @@ module write_master (
 
     logic fill_clk;
 
+    // an open burst without words changes only when its pass closes
     clock_gate u_fill_gate (
         .clk       (unit_clk),
-        .enable    (fill_valid | (word_valid != 2'b00)),
+        .enable    ((word_valid != 2'b00) | (fill_valid & pass_end)),
         .test_mode (test_mode),
         .gclk      (fill_clk)
     );
@@ -465,9 +466,14 @@ module write_master (
 
     logic used_clk;
 
+    // the terms of burst_open without the take tests
+    logic used_open;
+
+    assign used_open = (word_valid[0] & ~fill_valid) | (word_valid[1] & fill_valid & fill_last);
+
     clock_gate u_used_gate (
         .clk       (unit_clk),
-        .enable    ((word_valid != 2'b00) | release_pending | spill_active),
+        .enable    (used_open | release_pending | spill_active),
         .test_mode (test_mode),
         .gclk      (used_clk)
     );
@@ -572,9 +578,14 @@ module write_master (
 
     logic ready_clk;
 
+    // the terms of burst_close without the take tests, and a pop needs a ready slot
+    logic ready_close;
+
+    assign ready_close = fill_valid & ((word_valid[0] & fill_last) | (word_valid[1] & (fill_word == 4'd14)) | pass_end);
+
     clock_gate u_ready_gate (
         .clk       (unit_clk),
-        .enable    (fill_valid | (ready_count != 2'd0)),
+        .enable    (ready_close | (ready_count != 2'd0)),
         .test_mode (test_mode),
         .gclk      (ready_clk)
     );

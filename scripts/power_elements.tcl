@@ -5,6 +5,10 @@
 # usage: CHECK_ODB=DB.odb CHECK_SPEF=TYP.spef CHECK_ACTIVITY=DIR \
 #        openroad -exit -no_init scripts/power_elements.tcl
 #
+# CHECK_SPEF=placement instead of a file takes the placement estimate of
+# the kit's layer values, for judging a tree-stage database (the figures
+# are then an estimate, not the sign-off's).
+#
 # Reads the workload, idle and crop activity that scripts/power_ratio.sh
 # wrote into DIR (RUN.saif and RUN.window), on the routed database and its
 # typical extraction, and writes two tables into DIR:
@@ -46,7 +50,8 @@ proc fail {text} {
 foreach name {CHECK_ODB CHECK_SPEF CHECK_ACTIVITY} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
-foreach file [list $::env(CHECK_ODB) $::env(CHECK_SPEF)] {
+set estimate [expr {$::env(CHECK_SPEF) eq "placement"}]
+foreach file [expr {$estimate ? [list $::env(CHECK_ODB)] : [list $::env(CHECK_ODB) $::env(CHECK_SPEF)]}] {
     if {![file readable $file]} { fail "cannot read $file" }
 }
 set dir $::env(CHECK_ACTIVITY)
@@ -63,7 +68,12 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} 
 read_db $::env(CHECK_ODB)
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(CHECK_SPEF)
+if {$estimate} {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(CHECK_SPEF)
+}
 
 set block  [ord::get_db_block]
 set corner [sta::cmd_scene]
