@@ -484,8 +484,9 @@ u_write_master.u_fifo_ram       RM_IHPSG13_1P_256x64_c2_bm_bist  output backlog,
 ====================================
 
 At least 90% of flops sit behind clock_gate instances (sg13g2_slgcp_1 in the
-wrapper). Each gate's enable is the same-cycle valid of the registers it
-feeds, so gating never adds a cycle. The blend and compander multipliers take
+wrapper). Each gate's enable is decided in the same cycle as the load it
+allows, from the valid of the registers it feeds or from a change of the
+value they hold, so gating never adds a cycle. The blend and compander multipliers take
 their operands from registers that load only when the lane holds a valid
 sample, so their inputs do not toggle while the lane is empty. Idle
 standard-cell power (clock running, no pixels) must be at most 15% of full

@@ -90,6 +90,26 @@ When the monitors are bound but do not find every watched instance (one
 encoder unit gate, 48 slot word gates and one backlog SRAM), the run fails,
 because the checks could not run.
 
+1.2 Cut and refused short lines
+-------------------------------
+
+A second extra bench (``tests/line_cut_tb.sv``, top line_cut_tb) sends one
+frame of 64-beat lines twice from reset. The second time it adds two short
+lines: an even row 0 cut by a gap while no row is pending and no pass runs,
+and a short row 3 that starts during the idle flush of row 2 and is refused.
+Under the specification, sections 4.2 and 8.6, neither may change a word
+that the block writes, so both frames must be written word for word alike,
+and only the second may set ERR, with PROTOCOL alone. The records of the
+three pairs are also checked for the rows present. The bench binds
+``tb/clock_gate_monitor.sv`` as in section 1.1, and the tile encoder unit
+gate must pass no clock edge from 128 to 400 cycles after the first beat of
+each added line (LINE_BEATS plus the 64 cycles of the microarchitecture,
+section 3.1). Its one run takes about 28,000 core cycles.
+
+An encoder whose live row stays open after the cut writes the same words,
+because no beat reaches the row SRAM while its input is empty, but it keeps
+the unit gate open until the next short line. Only the gate check sees that.
+
 2 Coverage and mutants
 ======================
 

@@ -168,7 +168,8 @@ while {[llength $front]} {
 }
 
 # element of each clock cell
-set trunk_pattern {^clk_(core|cfg)_(root|centre|l[0-9]+_[0-9]+|tap[0-9]+)$}
+# the tool appends a number to each inserted buffer's name
+set trunk_pattern {^clk_(core|cfg)_(root|centre|l[0-9]+_[0-9]+|tap[0-9]+)[0-9]*$}
 proc element_of {inst} {
     set name [$inst getName]
     if {[regexp $::trunk_pattern $name]} { return trunk }

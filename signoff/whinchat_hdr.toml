@@ -1046,6 +1046,15 @@ files    = ["tb/whinchat_hdr_tb_pkg.sv", "tb/clock_gate_monitor.sv", "tb/fifo_ra
             "tb/axi_write_memory.sv", "tb/whinchat_hdr_tb.sv"]
 plusargs = ["+test=idle", "+test=workload", "+test=backpressure"]
 
+# A short even row cut by a gap, with no pass and no pending row, and a
+# short row refused during an idle flush. The same frame without them must
+# be written word for word, and the unit gate must close after the cut row.
+[[extra_bench]]
+top      = "line_cut_tb"
+files    = ["tb/whinchat_hdr_tb_pkg.sv", "tb/clock_gate_monitor.sv", "tb/axi_write_memory.sv",
+            "tests/line_cut_tb.sv"]
+plusargs = ["+test=line_cut"]
+
 # ------------------------------------------------------------------
 # Coverage exclusions
 # ------------------------------------------------------------------
