@@ -318,13 +318,13 @@ clock gate stops with its gate.
 =====  ===============================  ===============================  ================
 Level  Element                          Cell                             Ungated
 =====  ===============================  ===============================  ================
-1      root at the pin, feed to centre  sg13g2_buf_16                    yes
-2      H-tree: centre, two half nodes   sg13g2_buf_16                    yes
+1      root at the pin, feed to centre  sg13g2_buf_8                     yes
+2      H-tree: centre, two half nodes   sg13g2_buf_8                     yes
 3      four taps on the spine           sg13g2_buf_8                     yes
 4      unit gates, chains ahead         sg13g2_slgcp_1, sg13g2_buf_2     chain and pin
 5      stage gates and register groups  sg13g2_slgcp_1, sg13g2_buf_4     no
 6      balance delay                    sg13g2_buf_2, dlygate4sd3        at free registers
-7      leaf trees to the registers      sg13g2_buf_4                     no
+7      clusters of eight to registers   sg13g2_buf_2 to buf_16 by slew   no
 =====  ===============================  ===============================  ================
 
 The trunk is an H-tree along the block's long axis. Its spine lies at the
@@ -334,8 +334,10 @@ x 1,897.44 um, the two half nodes at a quarter of the core length to either
 side, and the four taps at the middle of each quarter (x 487.68, 1,427.52,
 2,367.36 and 3,307.20 um). Each branch of a level therefore has the same
 length: 455 um from the root to the centre, 940 um from the centre to a half
-node and 470 um from a half node to a tap. The root, centre and half nodes
-are sg13g2_buf_16, since each drives a run of up to 940 um. The script finds the trunk's sinks by query on the clock port's
+node and 470 um from a half node to a tap. Release 1.1 drove the root,
+centre and half nodes with sg13g2_buf_16. Release 1.2 uses sg13g2_buf_8,
+which drives the 940 um runs well within the flow's slew limit and costs
+0.06 mW less on the tree-stage estimate, all of it ungated. The script finds the trunk's sinks by query on the clock port's
 net and gives each to the tap of its quarter. They are the eleven unit clock
 gates, the six SRAM clock pins and six free registers (reset synchronizer and
 phase sampler).
@@ -343,31 +345,28 @@ phase sampler).
 Each clock gate is placed by the placer with the registers that it drives.
 The registers that a unit gate drives directly go behind a buffer of their
 own, so that they are not mixed into a cluster with the unit's stage gates.
-The tree builder then builds one leaf tree for each gate output and each such
-register group, and nothing above them, with clusters of at most eight sinks
-(the kit's fanout limit, which holds on clock nets too) and sg13g2_buf_4
-throughout. It neither buffers the trunk again nor balances the gates against
-each other, so it puts no delay ahead of any gate. It leaves a unit gate's
-output unbuffered where the sinks are stage gates. Every gate that drives
-other gates therefore first drives one sg13g2_buf_8 placed beside it,
-because an sg13g2_slgcp_1 driving its spread loads gave 0.95 ns of slew
-after extraction in run 13. Up to run 20 this buffer went in only where the
-net was also split, so u_compander1's unit gate, which drives exactly eight
-loads, drove them itself at 0.81 ns of slew and was the late tail of the
-extracted skew. The rule now holds for every gate found by query, and the
-tree stage writes the slew at every gate output to ``gate_slew.rpt`` (trial
-t22a: 0.041 to 0.170 ns over 276 gates, u_compander1's unit gate 0.074 ns).
-A net with more than eight loads is then split into groups of at most
-eight, each behind an sg13g2_buf_4, by halving the loads along the longer
-side of their extent until each part is small enough.
+Below each gate output and each such register group the loads are grouped
+by place into clusters of at most eight (the kit's fanout limit, which holds
+on clock nets too), by halving them along the longer side of their extent
+until each part is small enough, and each cluster gets a buffer at its
+centroid. The cluster buffers are grouped again in the same way, until the
+net's driver has eight loads or fewer. A gate with more than eight loads
+first drives one buffer beside it, and so does a gate with fewer loads that
+spread over more than 60 um, because an sg13g2_slgcp_1 driving its spread
+loads gave 0.95 ns of slew after extraction in run 13. Every gate that
+drives other gates also drives one buffer beside it. The tree stage writes
+the slew at every gate output to ``gate_slew.rpt``.
 
-A gate's registers can lie far apart, and the builder then leaves leaf nets
-of up to eight registers spanning up to 1 mm, with up to 0.42 ns of clock
-slew at the slow corner against sign-off's 150 ps at the typical one. The
-sg13g2_buf_4 that drives such a net is replaced by an sg13g2_buf_8 where its
-loads and itself span more than 150 um (width plus height), and by an
-sg13g2_buf_16 beyond 400 um. Splitting those nets instead added a tree level
-to their registers and, in trial t9, 75% more balance stages.
+Release 1.1 let the tool's tree builder build these trees. Its balanced
+trees took 3,234 buffers for about 9,600 sinks, and the clusters take 1,512
+(trial t3d, runs/19_power_recovery.rst). Every leaf buffer starts as
+sg13g2_buf_2 and is made one size stronger, over up to eight rounds on
+placement parasitics, while the worst slew at its loads exceeds 0.19 ns at
+the slow corner where they include register clock pins, or 0.35 ns where
+they are buffers only. The 0.19 ns gave 124 ps at the typical corner after
+extraction in release 1.1, against sign-off's 150 ps. Release 1.1 sized the
+leaf buffers by the span of their nets instead (sg13g2_buf_8 beyond 150 um,
+buf_16 beyond 400 um), and the leaf buffers were then 3.24 mW of 11.45 mW.
 
 10.2 Balance below the gates
 ----------------------------
@@ -381,8 +380,9 @@ stages worth the least that every register below it still lacks, less what
 its ancestors already received. Gaps above 0.9 ns take
 sg13g2_dlygate4sd3_1 stages of about 0.8 ns first, and sg13g2_buf_2 stages
 make up the rest. The first round counts each stage at the top of its delay
-range and rounds down, and later rounds count it at its measured delay and
-round to the nearest. Each round is legalized before it is measured, because
+range, later rounds count it at its measured delay, and every round rounds
+down. Rounding to the nearest in the middle rounds put one 0.1 ns stage on
+every leaf net 0.07 ns early (trial t3e, 156 stages more). Each round is legalized before it is measured, because
 the stages of a chain go in at one point and the legalizer spreads them,
 which put up to 0.27 ns on some registers in run 12. Six rounds are run.
 

@@ -184,13 +184,21 @@ dict for {iterm arrival} $arrivals {
     if {![dict exists $leaf_high $net] || $arrival > [dict get $leaf_high $net]} { dict set leaf_high $net $arrival }
 }
 
+# A stage put in here, ahead of a leaf buffer, gives less than the tree
+# stage's stages measured above: run 22 counted 0.157 ns, its stages gave
+# about 0.106 ns after extraction, and 440 registers stayed below the
+# window (skew 0.349 ns). What a net needs is therefore counted at 0.7 of
+# the measured delay, and the room below the window's top at the full one.
+set eco_stage [expr {0.7 * $stage}]
+note "stage counted for the need" [format "%.3f ns" $eco_stage]
+
 set added 0
 set nets_lengthened 0
 set too_wide 0
 dict for {net earliest} $leaf_low {
     if {$earliest >= $low} continue
     set latest [dict get $leaf_high $net]
-    set need [expr {int(ceil(($low - $earliest) / $stage))}]
+    set need [expr {int(ceil(($low - $earliest) / $eco_stage))}]
     set room [expr {int(floor(($high - $latest) / $stage))}]
     set count [expr {min($need, $room)}]
     if {$count < $need} { incr too_wide }

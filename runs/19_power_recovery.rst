@@ -1,0 +1,125 @@
+.. ------------------------------------------------------------------
+.. 19_power_recovery.rst: clock tree and gate trials for release 1.2
+.. ------------------------------------------------------------------
+
+=======================================================
+Trials t1 to t4 and run 22: power recovery (release 1.2)
+=======================================================
+
+The power table of release 1.1 (``18_power_elements.rst``) put 3.24 mW of
+11.45 mW of standard-cell power in the leaf buffers and 0.48 mW in the
+balance stages. The tool's tree builder had built one balanced tree per
+gate output, 3,234 buffers for about 9,600 sinks (a 64-register word of the
+write master took 16 leaf nets of four registers at depth three), and the
+tree stage then made 1,628 of them sg13g2_buf_8 or buf_16 by the span of
+their net, whatever slew they gave.
+
+1 Tree-stage trials
+===================
+
+Trial t1 is release 1.1's flow rebuilt from commit 4eb0c26 on a new machine
+(``make scan`` and ``make cts`` at 8 threads). Its tree stage gave the same
+balance target (3.010 ns) and 828 stages as run 21. Every other trial ran
+``flow/cts.tcl`` alone, changed as listed, on t1's scan database at 2 or 3
+threads. Power is ``scripts/tree_power.tcl`` on each trial's tree database
+(after the SRAM leads, before repair), with t1's workload activity from
+``scripts/power_ratio.sh`` on t1's tree-stage database; a trial's new clock
+buffers take the activity of the net that feeds them. The estimate
+reproduces ``power_ratio.sh`` on t1 (11.5026 mW on both after repair).
+
+=====  ================================================  =======  ===============  =======  ========  ========
+Trial  Change                                            Target   Leaf buffers     Balance  Spread    Std cells
+                                                         (ns)     2/4/8/16         stages   (ns)      (mW)
+=====  ================================================  =======  ===============  =======  ========  ========
+t1     release 1.1: builder, sized by span, buf_16       3.010    3,349 in all     828      0.231     11.461
+       trunk
+t2a    builder, sized by slew from buf_4, buf_8 trunk    3.460    0/2926/39/15     1,639    -         -
+t2b    as t2a from buf_2                                 3.522    2294/645/26/15   1,621    -         -
+t2c    t2a, and late branches made stronger (2.8 ns)     3.167    3,549 made       667      0.363     11.457
+                                                                  stronger
+t3c    clusters of eight, no builder, from buf_4,        3.250    0/1050/393/69    1,854    0.237     10.302
+       every balance round rounded down
+t3d    as t3c from buf_2                                 3.379    801/242/415/54   1,629    0.238     10.012
+t3e    t3c with middle rounds rounded to the nearest     3.250    0/1050/393/69    2,010    0.199     10.372
+t4     committed tree stage (t3d, eight sizing rounds)   3.379    801/241/400/70   -        -         -
+=====  ================================================  =======  ===============  =======  ========  ========
+
+Spread is the registers' slow-corner arrivals after the balance. t2a and
+t2b stopped with a Tcl error after the balance, because the script was
+edited for t2c while they ran, and they have no power figure. Their targets
+show the cause of the builder's lateness: with buf_4 leaf buffers the
+write master's words arrive 0.45 ns later, and every register is padded to
+them. Making the late branches stronger (t2c) lowered the target but made
+3,549 buffers stronger and saved nothing.
+
+Clusters of eight built by halving the loads along the longer side of their
+extent, the way the tree stage already split nets, took 1,512 buffers in
+place of 3,234. A gate that drives more than eight loads first drives one
+buffer beside it, and a gate with fewer loads spread over more than 60 um
+drives one too. Every leaf buffer then starts as sg13g2_buf_2 (t3d) and is
+made one size stronger, round by round, while a register net's worst slew
+at the slow corner is over 0.19 ns or a buffer-only net's over 0.35 ns. The
+registers of one gate now arrive less evenly, so more balance stages go in
+at the leaf nets (1,629 against 828), but they cost 0.06 mW more while the
+leaf buffers cost 1.35 mW less (2.03 against 3.37 mW). The trunk's root,
+centre and half nodes became sg13g2_buf_8 (0.36 against 0.42 mW).
+Rounding the middle balance rounds to the nearest stage put one 0.1 ns
+stage on every leaf net 0.07 ns early (t3e), so every round now rounds
+down.
+
+t3d's tree stage after repair met setup (+0.16 ns) and left -0.02 ns of
+hold for the later stages, with 788 hold cells (t1: 459), and read
+10.051 mW. With the SRAMs' 0.70 mW that is 10.75 mW against the goal's
+10.85 mW, so the tighter gate enables below were added before a routed run.
+
+2 Gate enables
+==============
+
+The open-cycle table of ``18_gate_openings.txt`` showed 12 gates open in
+cycles in which none of their registers could change. A unit gate must stay
+open while any stage below it runs, so the registers that a unit clocks
+directly went behind a new stage gate whose enable sees a change of their
+value, and the loose stage gates got narrower enables. Open cycles in the
+workload's window of 35,520 cycles, counted on the RTL from the gate cells'
+pulses (the old counts equal the table):
+
+====================================  =====  ==========  ==========
+Gate                                  Regs   Before      After
+====================================  =====  ==========  ==========
+u_tile_encoder.u_idle_gate            14     35,520      12,504
+u_tile_encoder.u_pass_missing_gate    1      5,760       6
+u_write_master.u_ready_gate           8      5,538       286
+u_write_master.u_fill_gate            7      5,538       2,152
+u_write_master.u_used_gate            3      2,223       286
+u_merge_lane0/1.u_valid_gate (new)    10     11,640      240
+u_compander0/1.u_valid_gate (new)     6      11,592      144
+u_pix_rx.u_event_gate (new)           6      23,088      1,512
+u_line_store.u_state_gate (new)       10     23,076      108
+u_tile_encoder.u_state_gate (new)     11     11,598      798
+====================================  =====  ==========  ==========
+
+For the new gates, "before" is the unit gate that clocked those registers.
+Together this removes about 1.24 million register clock edges from the
+window (about 35 a cycle) and adds about 104,000 clock-pin cycles on the
+seven new gate cells. u_write_master's own unit-clock registers, the SRAM
+wrappers' read_pending flops and the bit packer's pointers were left as
+they were: the first need deep enables, the others change often.
+
+Each changed module was proved equal to its release 1.1 form with Yosys
+(gate cells modelled as CLK and (GATE or SCE), each gated flop rewritten as
+a loading flop on the root clock, ``equiv_simple -seq 2`` and
+``equiv_induct -seq 3``), with its inputs free. The proof was seen to fail
+when one term was taken out of pix_rx's new enable. The proof scripts were
+run from the build folder and are not in the repository. The locked bench
+passed all its runs, coverage stayed at 100% of lines and branches, and the
+mutants run caught 28 of 30 over all modules and 19 of 20 in control logic
+with the extra bench (26 and 17 with the sign-off bench alone). The
+survivor, mutant 97 (``~live_on`` stuck at 1 in the tile encoder's new
+enable), keeps the unit gate open after a cut short line and changes no
+written word. The extra bench ``line_cut_tb`` (``tests/line_cut_tb.sv``)
+cuts a short row by a gap and refuses another during an idle flush,
+compares the frame word for word with the same frame without them, and
+checks that the tile encoder's unit gate closes; it catches mutant 97.
+
+3 Run 22
+========
