@@ -2,6 +2,9 @@
 # clock_eco.tcl: clock balance on the extracted routed layout
 # ------------------------------------------------------------------
 
+# make runs this twice, the second time on the first pass's layout and
+# extraction, so that leaf nets moved by the first pass's rerouting are
+# balanced too.
 set ::clock_tree_built 1
 source flow/setup.tcl
 open_stage $::env(CLOCK_ECO_LAYOUT)
