@@ -123,3 +123,43 @@ checks that the tile encoder's unit gate closes; it catches mutant 97.
 
 3 Run 22
 ========
+
+Run 22 is ``make final`` at 8 threads from a clean clone of commit fafe24f
+(tighter enables and clustered tree), restarted at the clock-eco stage
+after each change below. Its tree stage read a target of 3.407 ns, 1,918
+balance stages, leaf buffers 756, 289, 396 and 69 of sg13g2_buf_2, 4, 8
+and 16 over 288 gate and register-group nets, registers at 3.202 to
+3.483 ns after the balance, setup +0.04 ns and hold +0.05 ns with 766 hold
+cells. Global routing ended with no overflow (24.7% of the resource),
+setup +0.06 ns and hold +0.01 ns. Detailed routing took 22 minutes, 3.59 m
+of wire.
+
+``scripts/power_ratio.sh`` on the routed layout and its typical
+extraction, before the clock balance on the extraction (the bench on the
+netlist, 12-line windows):
+
+====================  =========  =========  =========
+Run                   Run 21     Run 22     Limit
+                      (mW)       route (mW)
+====================  =========  =========  =========
+Full load, std cells  11.454     9.712
+Full load, SRAMs      0.698      0.698
+Idle                  1.160      0.980      15% of full load (10.1%)
+960-pixel lines       6.551      5.583      62% of full load (57.5%)
+====================  =========  =========  =========
+
+The clock balance on the extraction then missed the project's skew limit.
+The routed extraction spread core_clk's registers over 2.911 to 3.567 ns.
+One pass (commit fafe24f) lengthened 235 leaf nets with 245 stages towards
+a window of 3.297 to 3.567 ns, and the project's clock-tree script read
+0.349 ns after extraction (limit 0.30 ns) with 440 registers below the
+window: the stages ahead of leaf buffers gave about 0.106 ns against the
+0.157 ns counted (u_tile_encoder.u_row_ram's read-data group rose from
+2.911 ns to 3.229 ns with three stages). Counting the need at 0.7 of the
+stage delay (commit 67de945) took 269 stages and left 262 registers below
+the window, but the skew stayed 0.350 ns: the earliest group,
+u_write_master's slot 0 word 1 (3.217 ns), was not below the window on
+the routed extraction and was moved by the pass's own rerouting. The
+stage now runs twice, the second pass on the first one's extraction
+(commit 6e66fd8). On run 22 the second pass lengthened 31 leaf nets with
+31 stages.

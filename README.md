@@ -27,19 +27,26 @@ run, `signoff run --release` on the same build (run 21 R), ended `SIGNOFF
 PASS whinchat_hdr: 30 passed` as well. Later commits add records and
 documents only. The release notes are `doc/release_notes.rst`.
 
-**Release 1.2 (power recovery) is open.** The specification's limits now
-add a goal of at most 10.85 mW for power_mw, 10% below release 1.1's
-12.06 mW. Nothing in the design has changed for it yet, so a sign-off run
-of the current commit ends SIGNOFF OPEN with that one row in `tb/pending`
-(the project's only pending list). Run 21's final layout was rebuilt from
-commit 30429d9 on a new machine and its power check reproduced 11.454 mW
-of standard-cell power and 0.698 mW in the SRAMs at full load.
-`scripts/power_elements.tcl` split that power by clock-network element
-and counted each gate's open cycles (`runs/18_power_elements.rst`, commit
-76c3a1e): leaf buffers 3.24 mW and registers' clock pins 3.40 mW, balance
-stages 0.48 mW, trunk 0.28 mW; 12 gates are open in cycles in which none
-of their registers can change. No design change, tree-stage trial or
-routed run for release 1.2 has been made yet.
+**Release 1.2 (power recovery) is open and not signed off.** The
+specification's limits add a goal of at most 10.85 mW for power_mw, 10%
+below release 1.1's 12.06 mW. The design now has tighter clock-gate
+enables in the RTL (ten gates, proved equal module by module to release
+1.1) and a clock tree of clusters of eight sized by slew in place of the
+tool's tree builder (`runs/19_power_recovery.rst`). Run 22, `make final`
+from a clean clone of commit fafe24f at 8 threads, read 9.712 mW of
+standard-cell power and 0.698 mW in the SRAMs on its routed, extracted
+layout before the clock balance on the extraction (release 1.1: 11.454 and
+0.698 mW), with idle at 10.1% and 960-pixel lines at 57.5% of full load.
+That figure is the project's own measurement, not yet the sign-off's
+power_mw, which stays listed in `tb/pending` until a sign-off run measures
+it. The clock balance on the extraction left core_clk skew at 0.350 ns
+against the project's 0.30 ns after one pass, so it now runs in two passes
+(commit 6e66fd8); run 22's second pass, timing ECO and final stage, its
+record of figures, the release run and `make signoff` had not ended when
+this was written. The corrected power table of release 1.1 by element is
+`runs/19_power_elements_before.txt` (the 1.1 table in
+`runs/18_power_elements.txt` counted the trunk's roots and centres among the
+leaf buffers).
 
 Release 1.0 is commit 66a8447 (a `v1.0` tag was made only in a local
 checkout and is not in this repository). Its release run passed the
