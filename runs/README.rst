@@ -402,6 +402,36 @@ predates the LINE_BEATS clamp of b7f1a1a.
      - 0
      - 0 (kit decks, release bars)
      - 1,028,700
+   * - t1
+     - b7f1a1a
+     - release 1.1's flow rebuilt (commit 4eb0c26) to the final layout, for
+       the power table by element
+     - +0.16
+     - 0
+     - +0.05
+     - -
+     - -
+     - 1,866,983 (tree stage, with SRAMs)
+   * - t3d
+     - b7f1a1a
+     - tree stage alone on t1's scan database: clusters of eight sized by
+       slew from sg13g2_buf_2, buf_8 trunk (10.01 mW estimate)
+     - +0.16
+     - 0
+     - -0.02
+     - -
+     - -
+     - -
+   * - 22
+     - fafe24f
+     - ``make final`` of release 1.2's design to detailed route; clock
+       balance on the extraction in two passes (commit 6e66fd8), then ECO
+     - +0.06 (global route)
+     - 0
+     - +0.01 (global route)
+     - 0
+     - -
+     - 1,845,648 (global route, with SRAMs)
 
 ``signoff.csv`` is written by ``signoff run --record``; the sign-off's
 record check holds each whole run's main figures to it within 2%. It now
@@ -436,3 +466,7 @@ Each run that decided something has a short record beside this file:
 - ``17_clock_balance.rst``: trials t21 to t25, the gate-buffer rule, the
   wire model's correlation with the extraction, the clock-eco stage and the
   SRAM input slew repair.
+- ``18_power_elements.rst``: release 1.1's power by clock element and the
+  gates' open cycles.
+- ``19_power_recovery.rst``: release 1.2's tree-stage trials t1 to t4, the
+  tighter gate enables and run 22.
