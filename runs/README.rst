@@ -405,8 +405,8 @@ predates the LINE_BEATS clamp of b7f1a1a.
    * - t1
      - b7f1a1a
      - release 1.1's flow rebuilt (commit 4eb0c26) to the final layout, for
-       the power table by element
-     - +0.16
+       the power table by element (tree stage's figures)
+     - +0.13
      - 0
      - +0.05
      - -
