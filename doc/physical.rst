@@ -596,13 +596,23 @@ two moves:
 2. Every leaf net whose earliest register lies before the window gets
    sg13g2_buf_2 stages ahead of its driver, as many as it lacks, but no more
    than its own latest register leaves room for. Where a gate drives the
-   registers, the first stage is an sg13g2_buf_4 after the gate.
+   registers, the first stage is an sg13g2_buf_4 after the gate. What a
+   net lacks is counted at 0.7 of the measured stage delay and the room at
+   the full delay, because a stage ahead of a leaf buffer gave about
+   0.106 ns against the 0.157 ns measured in run 22.
 
 New cells are legalized with every other cell locked, the changed nets lose
 their wires and are routed again incrementally with antenna repair, as in
 the timing ECO, and the layout is extracted afresh for the timing ECO
 (section 11.1), which judges it on its own wires. The stage writes its
 figures to ``clock_eco.rpt``.
+
+make runs the stage twice. The second pass reads the first pass's layout
+and extraction, because rerouting the first pass's nets moves leaf nets
+that it did not touch: after one pass run 22's earliest registers, at
+3.217 ns against a window from 3.297 ns, belonged to a net that had been
+inside the window on the routed extraction, and the skew read 0.350 ns. The
+first pass's files stay in ``clock_eco/pass1``.
 
 12 Hand-off views
 =================
