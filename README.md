@@ -11,7 +11,8 @@ AXI4. It is hardened as one flat block, `whinchat_hdr`, in IHP SG13G2 at
 
 ![Routed layout of whinchat_hdr](runs/layout_final.png)
 
-The picture is the final GDS of run 21, release 1.1's run: the four
+The picture is the final layout of run 22, release 1.2's design (commit
+6e66fd8's flow): the four
 line-store SRAMs on the west half, the tile encoder's row SRAM north-east
 and the output FIFO SRAM south-east, with the logic in the channels between
 them.
