@@ -28,23 +28,26 @@ run, `signoff run --release` on the same build (run 21 R), ended `SIGNOFF
 PASS whinchat_hdr: 30 passed` as well. Later commits add records and
 documents only. The release notes are `doc/release_notes.rst`.
 
-**Release 1.2 (power recovery) is open and not signed off.** The
+**Release 1.2 (power recovery) is built and not yet signed off.** The
 specification's limits add a goal of at most 10.85 mW for power_mw, 10%
-below release 1.1's 12.06 mW. The design now has tighter clock-gate
-enables in the RTL (ten gates, proved equal module by module to release
-1.1) and a clock tree of clusters of eight sized by slew in place of the
-tool's tree builder (`runs/19_power_recovery.rst`). Run 22, `make final`
-from a clean clone of commit fafe24f at 8 threads, read 9.712 mW of
-standard-cell power and 0.698 mW in the SRAMs on its routed, extracted
-layout before the clock balance on the extraction (release 1.1: 11.454 and
-0.698 mW), with idle at 10.1% and 960-pixel lines at 57.5% of full load.
-That figure is the project's own measurement, not yet the sign-off's
-power_mw, which stays listed in `tb/pending` until a sign-off run measures
-it. The clock balance on the extraction left core_clk skew at 0.350 ns
-against the project's 0.30 ns after one pass, so it now runs in two passes
-(commit 6e66fd8); run 22's second pass, timing ECO and final stage, its
-record of figures, the release run and `make signoff` had not ended when
-this was written. The corrected power table of release 1.1 by element is
+below release 1.1's 12.06 mW. The design has tighter clock-gate enables in
+the RTL (ten gates, proved equal module by module to release 1.1) and a
+clock tree of clusters of eight sized by slew in place of the tool's tree
+builder, with the clock balance on the extraction in two passes
+(`runs/19_power_recovery.rst`). Run 22 is `make final` of commit fafe24f
+at 8 threads, continued at the clock-eco stage with the flow of commit
+6e66fd8. A partial sign-off run with `--record` on its final layout (timing,
+bench, power, routing, size, placement; commit 5c9c42b) read **power_mw =
+10.402 mW**, setup +0.243 ns and hold +0.072 ns, every one of its 13 checks
+passing. The project's clock-tree script on the final layout's slow
+extraction read core_clk skew 0.278 ns (limit 0.30 ns; release 1.1 0.291 ns)
+at a mean insertion delay of 3.401 ns, and cfg_clk 0.002 ns behind
+core_clk. The power goal has left `tb/pending`, which is empty. `make
+signoff` from a clean checkout of 5c9c42b on run 22's build folder, and
+`signoff run --release` on the same build, were started at 23:20 and had not
+ended when this was written, so release 1.2 is not signed off. The own
+checks other than the clock tree have not been run on run 22. The corrected
+power table of release 1.1 by element is
 `runs/19_power_elements_before.txt` (the 1.1 table in
 `runs/18_power_elements.txt` counted the trunk's roots and centres among the
 leaf buffers).
@@ -72,8 +75,10 @@ final netlist; coverage and mutant bars; constraints for the func and shift
 modes; the flow from synthesis to GDS with a designed clock distribution and
 its balance on the extraction; every check of the sign-off; the project's
 own checks, clock skew and views among them; idle and 960-pixel power on the
-extracted layout; the hand-off views and the integration notes. Open:
-the power goal of release 1.2, listed in `tb/pending`.
+extracted layout; the hand-off views and the integration notes, all for
+release 1.1. Open: release 1.2's whole sign-off, release run and own checks
+on run 22; its documents (integration notes, release notes, the targets
+table below) still give release 1.1's figures.
 
 ## Targets and results
 
