@@ -6,7 +6,68 @@
 whinchat-hdr release notes
 ==========================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 recovers power. The specification's limits add a goal of at
+most 10.85 mW for power_mw, 10% below release 1.1's 12.06 mW, with every
+target of release 1.1 kept. The design is that of commit 5c9c42b: the RTL
+of commit fafe24f, the outline of release 1.1, and the flow of commit
+6e66fd8. Its layout is run 22 (``runs/19_power_recovery.rst``).
+
+1.1 Changes from release 1.1
+----------------------------
+
+The following table lists what changed and why.
+
+===============================  ==================================================
+Change                           Reason
+===============================  ==================================================
+Ten clock gates with tighter     Twelve gates were open in cycles in which none of
+enables; seven new gates for     their registers could change (open-cycle table of
+the registers that unit gates    release 1.1); each changed module is proved equal
+clocked directly                 to release 1.1's
+Clusters of eight by place in    The tool's balanced trees took 3,234 buffers for
+place of the tool's tree         about 9,600 sinks, 3.25 mW of 11.45 mW with the
+builder; leaf buffers sized by   gate-output buffers; the clusters take 1,512
+slew from sg13g2_buf_2
+sg13g2_buf_8 trunk in place of  The trunk's 940 um runs need no more; 0.08 mW of
+sg13g2_buf_16                    ungated power
+Every balance round rounds down  Rounding to the nearest put a stage on every leaf
+                                 net 0.07 ns early
+Clock balance on the extraction  One pass left core_clk skew at 0.350 ns, because
+in two passes, the need counted  its stages gave less than counted and its
+at 0.7 of the stage delay        rerouting moved other leaf nets
+Extra bench ``line_cut_tb``      It catches the one mutant of the new enables that
+                                 the other benches leave alive
+===============================  ==================================================
+
+1.2 Figures
+-----------
+
+A partial sign-off run with ``--record`` on run 22's final layout (timing,
+bench, power, routing, size and placement) passed its 13 checks and wrote
+``runs/signoff.csv``: power_mw 10.402 mW against the goal's 10.85 mW
+(release 1.1: 12.063 mW), setup +0.243 ns, hold +0.072 ns, 50,258
+synthesized cells, cell area 1,009,000 um2 without the SRAMs, wire length
+3.60 m. The project's clock-tree script on the final layout's slow
+extraction read core_clk skew 0.278 ns over 9,215 registers (limit
+0.30 ns), mean insertion delay 3.401 ns, and cfg_clk 0.002 ns behind
+core_clk (limit 0.10 ns). The mean insertion delay rose from about 3.0 ns in
+release 1.1, because the clusters of eight reach their registers later
+than the builder's trees did, and the skew margin grew from 0.009 to
+0.022 ns.
+
+1.3 Verdict
+-----------
+
+``make signoff`` from a clean checkout of 5c9c42b, on run 22's build
+folder (every stage's inputs equal, so no stage was rebuilt), and
+``signoff run --release`` on the same build were started one after the
+other. Neither had ended when these notes were written, so release 1.2 is
+not signed off.
+
+2 Release 1.1
 =============
 
 Release 1.1 is commit 6f12e16: the frozen RTL of commit b7f1a1a, the frozen
@@ -19,7 +80,7 @@ The release run is run 21: ``make signoff`` from a clean checkout of
 --release`` on the same final database, started once ``make signoff`` had
 begun its own sign-off run.
 
-1.1 Changes from release 1.0
+2.1 Changes from release 1.0
 ----------------------------
 
 The following table lists what changed and why.
@@ -44,7 +105,7 @@ the tile encoder's unit gate     or the backlog SRAM's use, which the
 and the backlog SRAM             microarchitecture now specifies
 ===============================  ==================================================
 
-1.2 Verdict
+2.2 Verdict
 -----------
 
 The release run ended::
@@ -80,17 +141,17 @@ Views read-back                 LEF clean; Liberty at most 0.0036 ns optimistic,
 Four-state, isolation, scan     pass
 ==============================  ==================================================
 
-2 Pending
+3 Pending
 =========
 
-``signoff/pending`` is empty. The margins that remain thin are the clock
+``tb/pending``, the project's only pending list, is empty. The margins that remained thin in release 1.1 are the clock
 skew limit (0.009 ns), the inputs' optimism in the Liberty views (0.0036 ns
 of the read-back's 0.005 ns), which have no slew axis, and the
 all-mutants bar at a release (26 of 30 against 26, with two survivors
 whose change the specification leaves free). The integration notes,
 section 11, give what a chip must know of them.
 
-3 Views
+4 Views
 =======
 
 ``make views`` writes the hand-off views from the final database into
@@ -99,7 +160,7 @@ the own checks. The integration notes (``doc/integration.rst``, section 10)
 list them with what each was checked against and how a chip reads the late
 and early Liberty views.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is commit 66a8447 (run 20). A ``v1.0`` tag was made only in a
