@@ -131,8 +131,30 @@ Idle                0.810      0.069      0.268      0.014      1.160       0.00
 960-pixel lines     2.734      2.920      0.883      0.014      6.551       0.271
 ==================  =========  =========  =========  =========  ==========  ======
 
+Release 1.2 (run 22) lowers full-load power by recovering it from the
+clock network and the gate enables. The sign-off's power figure on its
+final layout is 10.402 mW per instance against release 1.1's 12.063 mW, so
+the four instances of a chip draw about 41.6 mW in place of 48.3 mW at full
+load. The following table gives the project's own measurement of run 22's
+routed layout before the clock balance on the extraction added its 300
+stages, against release 1.1's final layout.
+
+==================  ===============  ===============  ====================
+Load                Release 1.1      Release 1.2      Four instances,
+                    (mW)             (mW, routed)     release 1.2 (mW)
+==================  ===============  ===============  ====================
+Full load           11.454 + 0.698   9.712 + 0.698    41.6
+Idle                1.160 + 0.002    0.980 + 0.002    3.9
+960-pixel lines     6.551 + 0.271    5.583 + 0.271    23.4
+==================  ===============  ===============  ====================
+
+Each entry is standard cells plus SRAMs. The same measurement on run 22's
+final layout is one of the checks of ``make signoff``, which had not ended
+when this was written. Release 1.1's ratios are below.
+
 Idle is 10.1% and 960-pixel lines 57.2% of full load in standard-cell
-power, against the specification's 15% and 62%. Clock is the dynamic power
+power, against the specification's 15% and 62% (release 1.2 routed: 10.1%
+and 57.5%). Clock is the dynamic power
 of the clock network (tree buffers and clock gates), registers and logic
 that of the flops and of the other cells; the SRAMs are not in the ratios.
 
