@@ -61,11 +61,23 @@ than the builder's trees did, and the skew margin grew from 0.009 to
 1.3 Verdict
 -----------
 
-``make signoff`` from a clean checkout of 5c9c42b, on run 22's build
-folder (every stage's inputs equal, so no stage was rebuilt), and
-``signoff run --release`` on the same build were started one after the
-other. Neither had ended when these notes were written, so release 1.2 is
-not signed off.
+The release run, ``signoff run --release`` from a clean checkout of
+5c9c42b on run 22's build (run 22 R), ended::
+
+    SIGNOFF PASS whinchat_hdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with power_mw 10.402 mW (goal at most 10.85 mW), setup +0.243 ns and hold
++0.072 ns (both modes, every corner), clock slew at registers 132.8 ps at
+the typical corner (limit 150 ps), port skew 0.122 ns at worst, static IR
+drop 0.046% on VDD and 0.038% on VSS, DRC (590 rules) and LVS clean, line
+and branch coverage 100% (1,079 lines, 419 branches), and mutants 26 of 30
+(86.7%) and 17 of 20 (85%) with the sign-off bench alone. The control
+survivors are 97 (caught by the extra bench ``line_cut_tb``), 98 and 104.
+
+``make signoff`` from the same clean checkout, on the same build folder
+(every stage's inputs equal, so no stage was rebuilt), was still in its
+whole sign-off run when these notes were written. Release 1.2 is not
+signed off until it exits 0 with its own checks.
 
 2 Release 1.1
 =============

@@ -204,3 +204,19 @@ trunk by 0.08 mW. The balance stages rose by 0.10 mW before the clock-eco
 stage, whose stages are not yet in run 22's figure. The gate table of run
 22 (``19_gate_openings_run22.txt``) gives the new gates' open cycles on the
 netlist, equal to the RTL counts above.
+
+5 Release run 22 R
+==================
+
+With the figures recorded (commit 5c9c42b), ``signoff run --release`` ran
+from a clean checkout of that commit on run 22's build at ``-j 6``
+(``19_release_run_22R.txt``) and ended::
+
+    SIGNOFF PASS whinchat_hdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: ... power_mw=10.402 ... setup_slack_ns=0.24308 hold_slack_ns=0.071593 ...
+
+Clock slew at registers read 132.8 ps at the typical corner (release 1.1:
+124 ps), because the leaf buffers are now sized to the 0.19 ns slow-corner
+bound and no stronger. ``make signoff`` of the same checkout on the same
+build folder ran its whole sign-off alongside; its result is not in this
+record.

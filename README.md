@@ -28,29 +28,34 @@ run, `signoff run --release` on the same build (run 21 R), ended `SIGNOFF
 PASS whinchat_hdr: 30 passed` as well. Later commits add records and
 documents only. The release notes are `doc/release_notes.rst`.
 
-**Release 1.2 (power recovery) is built and not yet signed off.** The
-specification's limits add a goal of at most 10.85 mW for power_mw, 10%
-below release 1.1's 12.06 mW. The design has tighter clock-gate enables in
-the RTL (ten gates, proved equal module by module to release 1.1) and a
-clock tree of clusters of eight sized by slew in place of the tool's tree
-builder, with the clock balance on the extraction in two passes
-(`runs/19_power_recovery.rst`). Run 22 is `make final` of commit fafe24f
-at 8 threads, continued at the clock-eco stage with the flow of commit
-6e66fd8. A partial sign-off run with `--record` on its final layout (timing,
-bench, power, routing, size, placement; commit 5c9c42b) read **power_mw =
-10.402 mW**, setup +0.243 ns and hold +0.072 ns, every one of its 13 checks
-passing. The project's clock-tree script on the final layout's slow
-extraction read core_clk skew 0.278 ns (limit 0.30 ns; release 1.1 0.291 ns)
-at a mean insertion delay of 3.401 ns, and cfg_clk 0.002 ns behind
-core_clk. The power goal has left `tb/pending`, which is empty. `make
-signoff` from a clean checkout of 5c9c42b on run 22's build folder, and
-`signoff run --release` on the same build, were started at 23:20 and had not
-ended when this was written, so release 1.2 is not signed off. The own
-checks other than the clock tree have not been run on run 22. The corrected
-power table of release 1.1 by element is
-`runs/19_power_elements_before.txt` (the 1.1 table in
-`runs/18_power_elements.txt` counted the trunk's roots and centres among the
-leaf buffers).
+**Release 1.2 (power recovery): the release run passes; `make signoff`
+had not ended.** The specification's limits add a goal of at most
+10.85 mW for power_mw, 10% below release 1.1's 12.06 mW. The design has
+tighter clock-gate enables in the RTL (ten gates, proved equal module by
+module to release 1.1) and a clock tree of clusters of eight sized by slew
+in place of the tool's tree builder, with the clock balance on the
+extraction in two passes (`runs/19_power_recovery.rst`). Run 22 is `make
+final` of commit fafe24f at 8 threads, continued at the clock-eco stage
+with the flow of commit 6e66fd8. Its figures were recorded into
+`runs/signoff.csv` by a partial sign-off run with `--record` (commit
+5c9c42b). The release run, `signoff run --release` from a clean checkout
+of 5c9c42b on run 22's build (run 22 R, `runs/19_release_run_22R.txt`),
+ended `SIGNOFF PASS whinchat_hdr: 30 passed; not applicable: frozen,
+rebuilt, levels, faults`, with **power_mw 10.402 mW** (goal at most
+10.85 mW), setup +0.243 ns, hold +0.072 ns, clock slew at registers
+132.8 ps (limit 150 ps) and mutants 26 of 30 and 17 of 20 with the sign-off
+bench alone. The project's clock-tree script on the final layout's slow
+extraction read core_clk skew 0.278 ns (limit 0.30 ns; release 1.1
+0.291 ns) at a mean insertion delay of 3.401 ns, and cfg_clk 0.002 ns
+behind core_clk. `tb/pending` is empty. `make signoff` from the same clean
+checkout on the same build folder (no stage rebuilt, since every stage's
+inputs are equal) was still in its whole sign-off run when this was
+written, and its own checks after it (power ratios, current density, views
+read-back and the rest) had not run on run 22, so **release 1.2 is not
+signed off** until that run exits 0. The corrected power table of release
+1.1 by element is `runs/19_power_elements_before.txt` (the 1.1 table in
+`runs/18_power_elements.txt` counted the trunk's roots and centres among
+the leaf buffers).
 
 Release 1.0 is commit 66a8447 (a `v1.0` tag was made only in a local
 checkout and is not in this repository). Its release run passed the
