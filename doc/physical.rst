@@ -759,37 +759,44 @@ fault fails by over 1 ns.
 13 Results
 ==========
 
-The stages give the figures below for run 21, ``make signoff`` from a
-clean checkout of commit 6f12e16 (release 1.1, frozen RTL of b7f1a1a).
-Slack is at the slow corner for setup and over both corners for hold, with
-5% OCV and the uncertainties of section 7, on the flow's constraints. Up to
-global routing the wires are estimated. The routed column is the flow's
-judgement of the clock-eco stage's layout on its own extraction, the ECO
-column that of the ECO round that was kept, and the sign-off column the
-release run (``signoff run --release``) on the final layout.
+The stages give the figures below for run 22 (release 1.2: RTL of commit
+fafe24f, flow of commit 6e66fd8), with run 21 (release 1.1) for
+comparison in the last column. Slack is at the slow corner for setup and
+over both corners for hold, with 5% OCV and the uncertainties of section
+7, on the flow's constraints. Up to global routing the wires are
+estimated. The routed column is the flow's judgement of the clock-eco
+stage's layout on its own extraction, the ECO column that of the ECO round
+that was kept, and the sign-off column the release run (``signoff run
+--release``) on the final layout.
 
-===========================  ==========  ==========  ==========  ==========  ==========  ==========
-Figure                       Placement   Clock tree  Global      Routed,     ECO         Sign-off
-                                                     route       clock-eco
-===========================  ==========  ==========  ==========  ==========  ==========  ==========
-Setup WNS (ns)               +0.46       +0.13       +0.07       -0.284      +0.006      +0.168
-Setup TNS (ns)               0.00        0.00        0.00        -1.697      0.000       0
-Hold WNS (ns)                            +0.05       +0.02       -0.038      +0.049      +0.076
+===========================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                       Placement   Clock tree  Global      Routed,     ECO         Sign-off    Run 21
+                                                     route       clock-eco                           sign-off
+===========================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Setup WNS (ns)               +0.33       +0.04       +0.06       -0.301      +0.055      +0.243      +0.168
+Setup TNS (ns)               0.00        0.00        0.00        -1.562      0.000       0           0
+Hold WNS (ns)                            +0.05       +0.01       -0.039      +0.050      +0.072      +0.076
 Routing overflow                                     0
-Cell area with SRAMs (um2)   1,823,360   1,866,983   1,869,075                           1,872,441
-===========================  ==========  ==========  ==========  ==========  ==========  ==========
+Cell area with SRAMs (um2)   1,825,980   1,842,001   1,845,648                           1,852,700   1,872,441
+===========================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
-The worst paths run from the write master's command queue head to the W
-data registers, through 31 cells and placement's buffers. The flow's
-judgement reads setup about 0.16 ns worse than the sign-off does, so it is
-the pessimistic one.
+In release 1.1 the worst paths ran from the write master's command queue
+head to the W data registers, through 31 cells and placement's buffers;
+run 22's worst paths were not read for this document. The flow's judgement
+reads setup about 0.19 ns worse than the sign-off does in run 22 (0.16 ns
+in run 21), so it is the pessimistic one.
 
-On the routed layout's extraction the core_clk registers spread over
-0.381 ns (2.820 to 3.201 ns), against 0.237 ns at the tree stage. The
-clock-eco stage lengthened 201 leaf nets by one stage each, after which the
-project's clock-tree script read 0.291 ns for core_clk and cfg_clk
-0.026 ns ahead of core_clk, within the limits of 0.30 and 0.10 ns
-(runs/17_clock_balance.rst). The timing ECO left the clock as it was.
+On run 22's routed extraction the core_clk registers spread over
+0.656 ns (2.911 to 3.567 ns), against 0.281 ns at the tree stage. The
+clock-eco stage's first pass lengthened 235 leaf nets with 269 stages and
+its second 31 with 31 (section 11.2), after which the project's clock-tree
+script read 0.277 ns, and 0.278 ns on the final layout's own extraction
+(3.290 to 3.567 ns, mean 3.401 ns), with cfg_clk 0.002 ns behind core_clk,
+within the limits of 0.30 and 0.10 ns. In release 1.1 (run 21) the final
+figures were 0.291 ns and cfg_clk 0.026 ns ahead. The mean insertion delay
+rose from about 3.0 ns to 3.40 ns, because the clusters reach their
+registers later than the builder's trees did and every register is
+balanced to the latest.
 
 The floorplan check (``scripts/check_floorplan.tcl``, ``make
 check-floorplan``) holds the scan-stitched database to the outline,
