@@ -114,31 +114,35 @@ the unit gate open until the next short line. Only the gate check sees that.
 ======================
 
 ``signoff run --only coverage`` measures line and branch coverage over the
-twelve runs of the sign-off bench and the three runs of the extra bench.
+twelve runs of the sign-off bench and the runs of the two extra benches.
 ``signoff run --only lock,design,bench,mutants`` draws 30 mutants over the
-design and 20 more in control logic. A mutant is caught when a run of either
+design and 20 more in control logic. A mutant is caught when a run of any
 bench fails. At a release only the sign-off bench counts. The figures below
-come from the coverage run and the function run of commit 2cadc95, both with
-``-j 3``.
+are release 1.2's: the sign-off bench alone from the release run of
+commit 5c9c42b (run 22 R), and with the extra benches from a function run
+(``--only design,bench,mutants``, ``-j 4``) on the sources of commit
+a28e775, which are those of 5c9c42b.
 
 =====================  ======================  ======================  ========
-Figure                 With the extra bench    Sign-off bench alone    Bar
+Figure                 With the extra benches  Sign-off bench alone    Bar
 =====================  ======================  ======================  ========
-Lines                  100% (1,078 of 1,078)   100%                    90%
-Branches               100% (417 of 417)       100%                    90%
+Lines                  100% (1,079 of 1,079)   100%                    90%
+Branches               100% (419 of 419)       100%                    90%
 Mutants caught, all    28 of 30 (93.3%)        26 of 30 (86.7%)        85%
-Mutants caught,        20 of 20 (100%)         18 of 20 (90%)          70%
+Mutants caught,        20 of 20 (100%)         17 of 20 (85%)          70%
 control
 =====================  ======================  ======================  ========
 
-With the extra bench the all-mutants bar is met with a margin of two
-mutants. With the sign-off bench alone, which is what binds at a release, it
-is met with no margin, because the four mutants that only the monitors catch
-change no port of the block. In the same function run, lock, design and all
-twelve runs of the bench check passed, and the extra bench passed its three
-runs with no mutant switched on. Release 1.1's runs gave the same
-figures: ``make signoff``'s whole run of commit 6f12e16 (run 21 S) 28 of
-30 and 20 of 20, and its release run (run 21 R) 26 of 30 and 18 of 20.
+With the extra benches the all-mutants bar is met with a margin of two
+mutants. With the sign-off bench alone, which is what binds at a release,
+it is met with no margin: mutants 16 and 21 change only the backlog SRAM's
+use and are caught by the monitors, and 10 and 15 survive every bench
+(section 3.1). In control logic the sign-off bench alone misses 97, the
+tighter tile-encoder enable held open after a cut short line, which
+``line_cut_tb`` catches (section 1.2), and 98 and 104, which the monitors
+catch (section 3.2; their numbers are those of release 1.2's draw).
+Release 1.1's runs gave 28 of 30 and 20 of 20 with the extra bench and 26
+of 30 and 18 of 20 alone.
 
 Three branch points in merge_lane are excluded with their reason in the
 sign-off configuration: a blend with a weight of at most 1.0 stays between
