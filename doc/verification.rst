@@ -180,7 +180,10 @@ write_master.sv:520, fill_slot bit    Differs only for fill_slot = 3, which the
 
 Four mutants change no port, so they survive the sign-off bench and count as
 survivors at a release. Each breaks one of the rules in the microarchitecture,
-section 3, and fails a check of section 1.1 in the run shown below.
+section 3, and fails a check of section 1.1 in the run shown below. The table gives release 1.1's draw (commit 2cadc95). In release 1.2's
+draw the same four mutants are numbers 104, 16, 21 and 98, at lines moved
+by the new enables (bit_packer.sv:244, write_master.sv:509, 510 and 684);
+their failing runs were not read again for this document.
 
 =============================  ==========================  =============  ==========================================
 Mutant                         Rule broken                 Failing run    First error
