@@ -808,24 +808,31 @@ eight chains from scan_in to scan_out, every scan flop on one, lengths within
 14 Power
 ========
 
-Run 21's final layout (release 1.1), extracted, at the typical corner,
+Run 22's final layout (release 1.2), extracted, at the typical corner,
 over 12 line times of the testbench's own runs (``scripts/power_ratio.sh``
-with six-digit power reports; the split is its ``power_split.txt``):
+with six-digit power reports; the split is its ``power_split.txt``), with
+run 21 (release 1.1) below it:
 
 ==================  =========  =========  =========  =========  ==========  ======
 Load                Clock      Registers  Logic      Leakage    Std cells   SRAMs
                     (mW)       (mW)       (mW)       (mW)       (mW)        (mW)
 ==================  =========  =========  =========  =========  ==========  ======
-Full load           4.612      5.491      1.338      0.014      11.454      0.698
-Idle                0.810      0.069      0.268      0.014      1.160       0.002
-960-pixel lines     2.734      2.920      0.883      0.014      6.551       0.271
+Full load           3.172      5.270      1.324      0.013      9.779       0.698
+Idle                0.673      0.063      0.231      0.013      0.980       0.002
+960-pixel lines     1.941      2.807      0.856      0.013      5.617       0.271
+Full load, run 21   4.612      5.491      1.338      0.014      11.454      0.698
+Idle, run 21        0.810      0.069      0.268      0.014      1.160       0.002
 ==================  =========  =========  =========  =========  ==========  ======
 
-Idle is 10.1% of full load (limit 15%) and 960-pixel lines 57.2% (limit
-62%), in standard-cell power. At idle the ungated network still toggles:
-the H-tree, the taps' nets, the balance chains ahead of the unit gates and
-the gates' clock pins (section 10). Idle clock power fell from 0.884 mW in
-run 20 to 0.810 mW. The tree stage put in 828 balance stages in place of
-1,048, and the clock-eco stage 201, but how many of each run at idle was
-not counted. Activity was annotated on all
-pins in each run.
+Idle is 10.0% of full load (limit 15%) and 960-pixel lines 57.4% (limit
+62%), in standard-cell power. The sign-off's own workload window gives
+power_mw 10.402 mW for run 22 (12.063 mW for run 21), against the goal of
+at most 10.85 mW. The clock network fell by 1.44 mW, from smaller leaf
+trees (1,512 cluster buffers against 3,234 of the tool's builder), leaf
+buffers sized by slew and a trunk of sg13g2_buf_8. The registers fell by
+0.22 mW, mostly their clock pins, from the tighter gate enables of the RTL
+(``runs/19_power_recovery.rst``, which also splits the power by element of
+the clock network). At idle the ungated network still toggles: the H-tree,
+the taps' nets, the chains ahead of the unit gates, the free registers'
+and the SRAM clocks' chains, and the gates' clock pins (section 10).
+Activity was annotated on all pins in each run.
