@@ -170,11 +170,13 @@ stage now runs twice, the second pass on the first one's extraction
 ``scripts/power_elements.tcl`` split full-load power at the typical corner
 by element on release 1.1's final layout rebuilt as trial t1
 (``19_power_elements_before.txt``, 11.454 mW, equal to run 21) and on run
-22's routed layout before the clock balance on the extraction
-(``19_power_elements_run22_route.txt``, 9.712 mW). The 1.1 table of
+22's final layout with the activity of ``make checks-routed``'s power run
+(``19_power_elements_after.txt``, 9.779 mW). The routed layout before the
+clock balance on the extraction read 9.712 mW
+(``19_power_elements_run22_route.txt``). The 1.1 table of
 ``18_power_elements.txt`` put the two roots and two centres among the leaf
 buffers, because the tool appends a number to an inserted buffer's name
-and the trunk's pattern did not allow it. The tables below count them with
+and the trunk's pattern did not allow it. The table below counts them with
 the trunk. Gate-output buffers now include the buffer beside each gate
 that roots a cluster tree. mW:
 
@@ -185,24 +187,24 @@ trunk                    0.419   12       0.338   12
 chains ahead of gates    0.163   49       0.127   40
 unit gates               0.034   12       0.029   12
 stage gates              0.143   264      0.140   271
-gate-output buffers      0.140   20       0.453   268
-balance, tree stage      0.316   756      0.414   1,854
-balance, clock-eco       0.097   201      -       -
+gate-output buffers      0.140   20       0.456   268
+balance, tree stage      0.316   756      0.411   1,854
+balance, clock-eco       0.097   201      0.062   300
 balance, free registers  0.063   25       0.064   26
 SRAM lead chains         0.110   30       0.100   24
-leaf buffers             3.107   2,972    1.443   1,244
+leaf buffers             3.107   2,972    1.444   1,244
 registers' clock pins    3.395   9,326    3.204   9,326
-registers' data          2.091   9,326    2.066   9,326
-logic                    1.364   -        1.322   -
+registers' data          2.091   9,326    2.067   9,326
+logic                    1.364   -        1.324   -
 leakage                  0.014   -        0.013   -
-standard cells           11.454  -        9.712   -
+standard cells           11.454  -        9.779   -
 =======================  ======  =======  ======  =======
 
 The leaf trees (leaf and gate-output buffers) fell from 3.25 to 1.90 mW,
 the registers' clock pins by 0.19 mW with the tighter enables, and the
-trunk by 0.08 mW. The balance stages rose by 0.10 mW before the clock-eco
-stage, whose stages are not yet in run 22's figure. The gate table of run
-22 (``19_gate_openings_run22.txt``) gives the new gates' open cycles on the
+trunk by 0.08 mW. The balance stages of both stages rose from 0.41 to
+0.47 mW. The gate table of run 22's routed layout
+(``19_gate_openings_run22.txt``) gives the new gates' open cycles on the
 netlist, equal to the RTL counts above.
 
 5 Release run 22 R
