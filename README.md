@@ -87,45 +87,48 @@ table below) still give release 1.1's figures.
 
 ## Targets and results
 
-Figures from release 1.1's release run (run 21 R: `signoff run --release`
-on the build of `make signoff` of commit 6f12e16), from the whole sign-off
-run inside that `make signoff` (run 21 S), and from the project's own
-checks that `make signoff` ran after it, unless a row names another run.
-`runs/signoff.csv` holds run 21's figures, recorded by a partial sign-off
-run (`--record`) on run 21's final layout (commit 30429d9).
+Figures of release 1.2's build (run 22) from its release run (run 22 R:
+`signoff run --release` from a clean checkout of commit 5c9c42b on run
+22's build) and from the project's own checks run on the same build
+(`make -k checks-routed checks-rtl checks-placed`, all passing, each bad
+input rejected), unless a row names another run. `runs/signoff.csv` holds
+run 22's figures, recorded by a partial sign-off run (`--record`) on run
+22's final layout (commit 5c9c42b). Release 1.1's figures are in
+`doc/release_notes.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, in the release run and in `make signoff`'s whole run | 21 R; 21 S |
-| Setup at the slow corner, func | >= 0 ns at 8.340 ns | +0.168 ns | 21 R, 21 S |
-| Hold, both modes, every corner | >= 0 ns | +0.076 ns | 21 R, 21 S |
-| Port skew | within 0.5 ns of the mean at port registers | 0.077 ns at worst (core_clk, slow) | 21 R |
-| Clock slew at registers | 150 ps at the typical corner | 124 ps | 21 R |
-| Slew, capacitance, fanout, port buffers | within the limits | met | 21 R |
-| DRC (kit decks) | clean | clean, with the kit's extra rules in run 21 S (862 rules; the release bars run 590) | 21 R; 21 S |
-| LVS | clean | clean (SRAMs as black boxes) | 21 R |
-| Antennas, routing | none | none | 21 R |
-| Static IR drop | <= 3% per rail | 0.05% (0.59 mV VDD, 0.58 mV VSS) | 21 R |
-| Full-load power | for the record | 12.06 mW in the sign-off's workload window; over the project's 12-line window 11.45 mW of standard cells (clock 4.61, registers 5.49, logic 1.34, leakage 0.01 mW) and 0.70 mW of SRAMs | 21 R; own check |
-| Idle power | <= 15% of full load | 10.1% (1.16 of 11.45 mW) | own check |
-| 960-pixel-line power | <= 62% of full load | 57.2% (6.55 of 11.45 mW) | own check |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, in the release run; `make signoff`'s whole run had not ended | 22 R |
+| Full-load power | power_mw at most 10.85 mW | 10.402 mW in the sign-off's workload window (release 1.1: 12.063 mW); over the project's 12-line window 9.779 mW of standard cells (clock 3.17, registers 5.27, logic 1.32, leakage 0.01 mW) and 0.70 mW of SRAMs | 22 R; own check |
+| Setup at the slow corner, func | >= 0 ns at 8.340 ns | +0.243 ns | 22 R |
+| Hold, both modes, every corner | >= 0 ns | +0.072 ns | 22 R |
+| Port skew | within 0.5 ns of the mean at port registers | 0.122 ns at worst (core_clk, slow) | 22 R |
+| Clock slew at registers | 150 ps at the typical corner | 132.8 ps | 22 R |
+| Slew, capacitance, fanout, port buffers | within the limits | met | 22 R |
+| DRC (kit decks) | clean | clean with the release bars' 590 rules; the kit's extra rules run in `make signoff`'s whole run, which had not ended | 22 R |
+| LVS | clean | clean (SRAMs as black boxes) | 22 R |
+| Antennas, routing | none | none | 22 R |
+| Static IR drop | <= 3% per rail | 0.046% (0.55 mV VDD), 0.038% (0.46 mV VSS) | 22 R |
+| Idle power | <= 15% of full load | 10.0% (0.980 of 9.779 mW) | own check |
+| 960-pixel-line power | <= 62% of full load | 57.4% (5.617 of 9.779 mW) | own check |
 | Flops behind clock gates | >= 90% | 99.84% | own check |
 | Operand isolation | no operand toggles while a lane is empty | 0 changes | own check |
-| Current density | within the technology LEF's DCCURRENTDENSITY | 20.1% of the limit at worst (VDD, Metal1), 0 segments over | own check |
-| Clock skew and insertion (own limits) | 0.30 ns; cfg_clk within 0.10 ns of core_clk | 0.291 ns; cfg_clk 0.026 ns ahead of core_clk | own check |
-| Views read back | LEF and Liberty as a user reads them; Liberty at most 0.005 ns optimistic and 0.010 ns pessimistic | LEF clean; Liberty at most +0.0036 ns optimistic (input hold, slow) and 0.0001 ns pessimistic, every port and both resets compared at all three corners | own check |
-| Throughput | merge_rate_pct 100 | 100 | 21 R |
-| Bench runs, gate-level runs | all pass | 12 runs pass on RTL; 48 runs (12, four register fills) on each netlist | 21 R |
-| Equivalence, RTL against netlist | pass | pass | 21 R |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 90% with the sign-off bench alone (release bars); 93.3% and 100% with the extra bench | 21 R; 21 S |
-| Line and branch coverage | 90% | 100% of 1,078 lines, 100% of 417 branches (3 points excluded with reason) | 21 R |
-| Cells | at most 60,000 | 49,889 synthesized; about 38,100 without buffers and ties at KNEES 8, against the specification's planned 30,000 (per-unit table in the specification, section 13) | 21 R |
-| Outline | 4:1 rectangle, fixed at RTL freeze | 3,794.88 x 948.78 um die, 3,759.36 x 910.98 um core | 21 R |
-| Core utilization | 52% at the start | 53% after placement, 55% final (cells with SRAMs) | run 21 stage reports |
+| Current density | within the technology LEF's DCCURRENTDENSITY | 16.7% of the limit at worst (VDD, Metal1), 0 segments over | own check |
+| Clock skew and insertion (own limits) | 0.30 ns; cfg_clk within 0.10 ns of core_clk | 0.278 ns at a mean insertion of 3.401 ns; cfg_clk 0.002 ns behind core_clk | own check |
+| Views read back | LEF and Liberty as a user reads them; Liberty at most 0.005 ns optimistic and 0.010 ns pessimistic | LEF clean; Liberty at most 0.0020 ns optimistic and 0.0001 ns pessimistic, every port and both resets compared at all three corners | own check |
+| Throughput | merge_rate_pct 100 | 100 | 22 R |
+| Bench runs, gate-level runs | all pass | 12 runs pass on RTL; every run on each netlist from three random starts and all ones (24 items) | 22 R |
+| Equivalence, RTL against netlist | pass | pass | 22 R |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 85% with the sign-off bench alone (release bars); 93.3% and 100% with the extra benches | 22 R; function run on a28e775's sources |
+| Line and branch coverage | 90% | 100% of 1,079 lines, 100% of 419 branches (3 points excluded with reason) | 22 R |
+| Cells | at most 60,000 | 50,258 synthesized | 22 R |
+| Outline | 4:1 rectangle, fixed at RTL freeze | 3,794.88 x 948.78 um die, 3,759.36 x 910.98 um core | 22 R |
+| Core utilization | 52% at the start | 53% after placement, 54% final (cells with SRAMs) | run 22 stage reports |
 | Scan | 8 chains of about equal length, each shifting end to end | 8 chains of 1,165 to 1,166 flops, one lockup latch; every chain shifts end to end in simulation | own check |
 
-The sign-off reads the worst path 0.16 ns better than the flow's own
-extraction does, so the flow's judgement is the pessimistic one.
+The sign-off reads the worst path 0.19 ns better than the flow's own
+extraction does (0.16 ns in release 1.1), so the flow's judgement is the
+pessimistic one.
 
 ## Tools
 
