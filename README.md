@@ -47,12 +47,15 @@ rebuilt, levels, faults`, with **power_mw 10.402 mW** (goal at most
 bench alone. The project's clock-tree script on the final layout's slow
 extraction read core_clk skew 0.278 ns (limit 0.30 ns; release 1.1
 0.291 ns) at a mean insertion delay of 3.401 ns, and cfg_clk 0.002 ns
-behind core_clk. `tb/pending` is empty. `make signoff` from the same clean
-checkout on the same build folder (no stage rebuilt, since every stage's
-inputs are equal) was still in its whole sign-off run when this was
-written, and its own checks after it (power ratios, current density, views
-read-back and the rest) had not run on run 22, so **release 1.2 is not
-signed off** until that run exits 0. The corrected power table of release
+behind core_clk. `tb/pending` is empty. The project's own checks, run
+on the same build by `make -k checks-routed checks-rtl checks-placed`, all
+passed and rejected their bad inputs: idle 10.0% and 960-pixel lines 57.4%
+of full load, current density 16.7% of the limit, views read back within
+0.0020 ns at all three corners, four-state, isolation, gating share 99.84%,
+scan shift. `make signoff` from the same clean checkout on the same build
+folder (no stage rebuilt, since every stage's inputs are equal) was still in
+its whole sign-off run, with the kit's extra DRC rules, when this was
+written, so **release 1.2 is not signed off** until that run exits 0. The corrected power table of release
 1.1 by element is `runs/19_power_elements_before.txt` (the 1.1 table in
 `runs/18_power_elements.txt` counted the trunk's roots and centres among
 the leaf buffers).
@@ -67,23 +70,21 @@ balance on the extraction is a stage of make's flow (`make clock-eco`),
 the ECO stage repairs SRAM input slew, and the Liberty views carry the 5%
 derate (physical design document, sections 10 to 12).
 
-Thin margins that an integrator should know: the own clock skew limit is
-met by 0.009 ns (0.291 ns against 0.30 ns), the Liberty views are up to
-0.0036 ns optimistic at the inputs (within the read-back's stated 0.005 ns)
-and have no slew axis, and the all-mutants bar at a release is met with no
-margin (26 of 30 with the sign-off bench alone; two survivors change
-nothing that the specification defines).
+Thin margins that an integrator should know, in release 1.2: the own
+clock skew limit is met by 0.022 ns (0.278 ns against 0.30 ns), clock slew
+at registers by 17 ps (132.8 ps against 150 ps), and the all-mutants bar at
+a release with no margin (26 of 30 with the sign-off bench alone; two
+survivors change nothing that the specification defines). The Liberty
+views have no slew axis.
 
-Closed: the specification and its documents; the frozen RTL (b7f1a1a) and
-outline; the bench with every run passing on RTL, the synthesized and the
-final netlist; coverage and mutant bars; constraints for the func and shift
-modes; the flow from synthesis to GDS with a designed clock distribution and
-its balance on the extraction; every check of the sign-off; the project's
-own checks, clock skew and views among them; idle and 960-pixel power on the
-extracted layout; the hand-off views and the integration notes, all for
-release 1.1. Open: release 1.2's whole sign-off, release run and own checks
-on run 22; its documents (integration notes, release notes, the targets
-table below) still give release 1.1's figures.
+Closed: the specification and its documents; the RTL of release 1.2
+(fafe24f) and the frozen outline; the bench with every run passing on RTL,
+the synthesized and the final netlist; coverage and mutant bars; constraints
+for the func and shift modes; the flow from synthesis to GDS with a designed
+clock distribution and its balance on the extraction; release 1.2's release
+run (SIGNOFF PASS, power_mw 10.402 mW); the project's own checks on run 22.
+Open: `make signoff`'s exit status for release 1.2, with its whole sign-off
+run (the kit's extra DRC rules among it).
 
 ## Targets and results
 
