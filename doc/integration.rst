@@ -133,24 +133,24 @@ Idle                0.810      0.069      0.268      0.014      1.160       0.00
 
 Release 1.2 (run 22) lowers full-load power by recovering it from the
 clock network and the gate enables. The sign-off's power figure on its
-final layout is 10.402 mW per instance against release 1.1's 12.063 mW, so
-the four instances of a chip draw about 41.6 mW in place of 48.3 mW at full
-load. The following table gives the project's own measurement of run 22's
-routed layout before the clock balance on the extraction added its 300
-stages, against release 1.1's final layout.
+final layout is 10.402 mW per instance against release 1.1's 12.063 mW
+(release run 22 R), so the four instances of a chip draw about 41.6 mW in
+place of 48.3 mW at full load. The following table gives the project's own
+measurement on the final layouts of both releases, standard cells plus
+SRAMs.
 
 ==================  ===============  ===============  ====================
 Load                Release 1.1      Release 1.2      Four instances,
-                    (mW)             (mW, routed)     release 1.2 (mW)
+                    (mW)             (mW)             release 1.2 (mW)
 ==================  ===============  ===============  ====================
-Full load           11.454 + 0.698   9.712 + 0.698    41.6
+Full load           11.454 + 0.698   9.779 + 0.698    41.9
 Idle                1.160 + 0.002    0.980 + 0.002    3.9
-960-pixel lines     6.551 + 0.271    5.583 + 0.271    23.4
+960-pixel lines     6.551 + 0.271    5.617 + 0.271    23.6
 ==================  ===============  ===============  ====================
 
-Each entry is standard cells plus SRAMs. The same measurement on run 22's
-final layout is one of the checks of ``make signoff``, which had not ended
-when this was written. Release 1.1's ratios are below.
+The sign-off's window and the project's 12-line windows differ, which is
+why 10.402 mW and 10.477 mW both stand for full load. In release 1.2 idle is
+10.0% and 960-pixel lines 57.4% of full load in standard-cell power.
 
 Idle is 10.1% and 960-pixel lines 57.2% of full load in standard-cell
 power, against the specification's 15% and 62% (release 1.2 routed: 10.1%
@@ -268,9 +268,12 @@ also in the README):
 - The Liberty views' arcs hold for an sg13g2_buf_4 driving every input and
   have no slew axis. A pin driven much more slowly is timed flat with the
   netlist and SPEF views (section 10).
-- The block's own register skew limit (0.30 ns) is met on the extracted
-  layout with 0.009 ns to spare (0.291 ns, core_clk registers 2.911 to
-  3.201 ns late arrival at the slow corner, run 21), and cfg_clk lies
-  0.026 ns ahead of core_clk. The sign-off's own clock checks (port skew
-  within 0.5 ns of the mean, clock slew at registers) pass with wide margins.
-
+- The block's own register skew limit (0.30 ns) is met on release 1.2's
+  extracted layout with 0.022 ns to spare (0.278 ns, core_clk registers
+  3.290 to 3.567 ns late arrival at the slow corner, run 22), and cfg_clk
+  lies 0.002 ns behind core_clk. The mean insertion delay is 3.401 ns,
+  about 0.4 ns more than in release 1.1. Clock slew at registers is
+  132.8 ps against the sign-off's 150 ps at the typical corner, and port
+  skew 0.122 ns against 0.5 ns.
+- Release 1.2 is not signed off until ``make signoff`` of its commit exits
+  0; its release run passed (README).
