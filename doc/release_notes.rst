@@ -74,6 +74,24 @@ and branch coverage 100% (1,079 lines, 419 branches), and mutants 26 of 30
 (86.7%) and 17 of 20 (85%) with the sign-off bench alone. The control
 survivors are 97 (caught by the extra bench ``line_cut_tb``), 98 and 104.
 
+The project's own checks were run on the same build with ``make -k
+checks-routed checks-rtl checks-placed``. All passed, and each rejected its
+bad input:
+
+==============================  ==================================================
+Own check                       Run 22
+==============================  ==================================================
+Clock skew, core_clk            0.278 ns over 9,215 registers (limit 0.30 ns)
+cfg_clk against core_clk        0.002 ns behind (limit 0.10 ns)
+Idle power                      10.0% of full load (limit 15%)
+960-pixel-line power            57.4% of full load (limit 62%)
+Clock-gating share              99.84% of 9,326 flops
+Current density                 16.7% of the limit at worst
+Views read-back                 LEF clean; Liberty at most 0.0020 ns optimistic,
+                                every port and both resets at all three corners
+Four-state, isolation, scan     pass
+==============================  ==================================================
+
 ``make signoff`` from the same clean checkout, on the same build folder
 (every stage's inputs equal, so no stage was rebuilt), was still in its
 whole sign-off run when these notes were written. Release 1.2 is not
