@@ -55,7 +55,9 @@ of full load, current density 16.7% of the limit, views read back within
 scan shift. `make signoff` from the same clean checkout on the same build
 folder (no stage rebuilt, since every stage's inputs are equal) was still in
 its whole sign-off run, with the kit's extra DRC rules, when this was
-written, so **release 1.2 is not signed off** until that run exits 0. The corrected power table of release
+written, so **release 1.2 is not signed off** until that run exits 0. CI
+(`.ci/run` with an empty HOME, which runs `make test`) passed on commit
+7e404ac in 19.6 minutes. The corrected power table of release
 1.1 by element is `runs/19_power_elements_before.txt` (the 1.1 table in
 `runs/18_power_elements.txt` counted the trunk's roots and centres among
 the leaf buffers).
