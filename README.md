@@ -28,8 +28,8 @@ run, `signoff run --release` on the same build (run 21 R), ended `SIGNOFF
 PASS whinchat_hdr: 30 passed` as well. Later commits add records and
 documents only. The release notes are `doc/release_notes.rst`.
 
-**Release 1.2 (power recovery): the release run passes; `make signoff`
-had not ended.** The specification's limits add a goal of at most
+**Release 1.2 (power recovery): the release run and `make signoff`'s whole
+sign-off run pass; `make signoff`'s exit status was not seen.** The specification's limits add a goal of at most
 10.85 mW for power_mw, 10% below release 1.1's 12.06 mW. The design has
 tighter clock-gate enables in the RTL (ten gates, proved equal module by
 module to release 1.1) and a clock tree of clusters of eight sized by slew
@@ -53,9 +53,15 @@ passed and rejected their bad inputs: idle 10.0% and 960-pixel lines 57.4%
 of full load, current density 16.7% of the limit, views read back within
 0.0020 ns at all three corners, four-state, isolation, gating share 99.84%,
 scan shift. `make signoff` from the same clean checkout on the same build
-folder (no stage rebuilt, since every stage's inputs are equal) was still in
-its whole sign-off run, with the kit's extra DRC rules, when this was
-written, so **release 1.2 is not signed off** until that run exits 0. CI
+folder (no stage rebuilt, since every stage's inputs are equal) ran the
+whole sign-off (run 22 S, `runs/19_whole_signoff_22S.txt`), which ended
+`SIGNOFF PASS whinchat_hdr: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`, with the kit's extra DRC rules (862 rules in 6,336 s)
+and mutants 28 of 30 and 20 of 20 with the extra benches. Its own checks
+after it had passed the clock tree, scan shift, gating share, four-state
+and isolation when this was written; its power, current-density and views
+checks and its exit status had not been seen. **Release 1.2 is therefore
+not yet recorded as signed off**: that needs `make signoff`'s exit 0. CI
 (`.ci/run` with an empty HOME, which runs `make test`) passed on commit
 7e404ac in 19.6 minutes. The corrected power table of release
 1.1 by element is `runs/19_power_elements_before.txt` (the 1.1 table in
@@ -85,8 +91,8 @@ the synthesized and the final netlist; coverage and mutant bars; constraints
 for the func and shift modes; the flow from synthesis to GDS with a designed
 clock distribution and its balance on the extraction; release 1.2's release
 run (SIGNOFF PASS, power_mw 10.402 mW); the project's own checks on run 22.
-Open: `make signoff`'s exit status for release 1.2, with its whole sign-off
-run (the kit's extra DRC rules among it).
+Open: `make signoff`'s exit status for release 1.2 (its whole sign-off run
+passed; its own checks were still running).
 
 ## Targets and results
 
@@ -101,14 +107,14 @@ run 22's figures, recorded by a partial sign-off run (`--record`) on run
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, in the release run; `make signoff`'s whole run had not ended | 22 R |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, in the release run and in `make signoff`'s whole run | 22 R; 22 S |
 | Full-load power | power_mw at most 10.85 mW | 10.402 mW in the sign-off's workload window (release 1.1: 12.063 mW); over the project's 12-line window 9.779 mW of standard cells (clock 3.17, registers 5.27, logic 1.32, leakage 0.01 mW) and 0.70 mW of SRAMs | 22 R; own check |
 | Setup at the slow corner, func | >= 0 ns at 8.340 ns | +0.243 ns | 22 R |
 | Hold, both modes, every corner | >= 0 ns | +0.072 ns | 22 R |
 | Port skew | within 0.5 ns of the mean at port registers | 0.122 ns at worst (core_clk, slow) | 22 R |
 | Clock slew at registers | 150 ps at the typical corner | 132.8 ps | 22 R |
 | Slew, capacitance, fanout, port buffers | within the limits | met | 22 R |
-| DRC (kit decks) | clean | clean with the release bars' 590 rules; the kit's extra rules run in `make signoff`'s whole run, which had not ended | 22 R |
+| DRC (kit decks) | clean | clean, with the kit's extra rules in run 22 S (862 rules; the release bars run 590) | 22 R; 22 S |
 | LVS | clean | clean (SRAMs as black boxes) | 22 R |
 | Antennas, routing | none | none | 22 R |
 | Static IR drop | <= 3% per rail | 0.046% (0.55 mV VDD), 0.038% (0.46 mV VSS) | 22 R |
