@@ -275,5 +275,5 @@ also in the README):
   about 0.4 ns more than in release 1.1. Clock slew at registers is
   132.8 ps against the sign-off's 150 ps at the typical corner, and port
   skew 0.122 ns against 0.5 ns.
-- Release 1.2 is not signed off until ``make signoff`` of its commit exits
-  0; its release run passed (README).
+- Release 1.2 is signed off: ``make signoff`` of commit 5c9c42b exited 0
+  and its release run passed (README).

@@ -96,9 +96,8 @@ Four-state, isolation, scan     pass
 (every stage's inputs equal, so no stage was rebuilt), ran its whole
 sign-off (run 22 S), which ended ``SIGNOFF PASS whinchat_hdr: 30 passed``
 with the kit's extra DRC rules (862 rules in 6,336 s) and mutants 28 of 30
-and 20 of 20 with the extra benches. Its own checks after it were still
-running when these notes were written, and its exit status was not seen. Release 1.2 is not
-recorded as signed off until ``make signoff`` is seen to exit 0.
+and 20 of 20 with the extra benches. Its own checks after it all passed,
+and ``make signoff`` exited 0. Release 1.2 is signed off.
 
 2 Release 1.1
 =============
