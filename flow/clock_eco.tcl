@@ -34,10 +34,13 @@ read_spef -corner fast $::env(CLOCK_ECO_PARASITICS)/fast.spef
 # Helpers
 # ------------------------------------------------------------------
 
+# antenna diodes are no loads here
 proc loads_of {net} {
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+        lappend loads $iterm
     }
     return $loads
 }
@@ -128,7 +131,12 @@ proc take_out_stage {stage_inst} {
     [$stage_inst findITerm A] disconnect
     [$stage_inst findITerm X] disconnect
     odb::dbInst_destroy $stage_inst
-    if {![llength [$old_net getITerms]]} {
+    # a diode beside the load goes with it
+    foreach diode [$old_net getITerms] {
+        $diode disconnect
+        $diode connect $ahead
+    }
+    if {![llength [$old_net getBTerms]]} {
         set wire [$old_net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         odb::dbNet_destroy $old_net
@@ -428,6 +436,11 @@ note "leaf nets lengthened" [format "%d with %d stages (%d could not reach the w
 # Legalize and route the changed nets
 # ------------------------------------------------------------------
 
+# diodes for SRAM pins whose nets changed (flow/macro_diodes.tcl)
+source flow/macro_diodes.tcl
+lassign [macro_diodes_insert] created kept
+note "SRAM diodes placed, kept" "$created, $kept"
+
 set locked {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} continue
@@ -480,4 +493,5 @@ for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $out/antennas.rpt
 write_db $out/5_clock_eco.odb
+macro_diodes_report $out/macro_diodes.rpt
 close $report

@@ -256,6 +256,11 @@ puts "eco: $upsized SRAM input drivers made larger"
 # extraction, so sign-off gives the final figures.
 slack_summary $reports/after.rpt
 
+# diodes for SRAM pins whose nets changed (flow/macro_diodes.tcl)
+source flow/macro_diodes.tcl
+lassign [macro_diodes_insert] created kept
+puts "eco: $created SRAM diodes placed, $kept kept"
+
 # Only new and resized cells move. The rest are locked around the
 # legalizer and released after it.
 set locked {}
@@ -304,3 +309,4 @@ for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
 check_antennas -report_file $reports/antennas.rpt
 
 write_db $reports/5_eco.odb
+macro_diodes_report $reports/macro_diodes.rpt

@@ -31,6 +31,18 @@ while {$removed} {
 }
 
 # ------------------------------------------------------------------
+# Diodes at the SRAMs
+# ------------------------------------------------------------------
+
+# flow/macro_diodes.tcl: a diode beside each SRAM input and each gate
+# that an SRAM output drives, legalized before the first route
+source flow/macro_diodes.tcl
+lassign [macro_diodes_insert] created kept
+puts "grt: $created SRAM diodes placed, $kept kept"
+detailed_placement
+global_connect
+
+# ------------------------------------------------------------------
 # Layers and capacity
 # ------------------------------------------------------------------
 
@@ -70,6 +82,9 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations -verbose
 
 global_route -start_incremental
+# repair added buffers on SRAM nets
+lassign [macro_diodes_insert] created kept
+puts "grt: $created SRAM diodes placed after repair, $kept kept"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
@@ -83,6 +98,7 @@ check_antennas -report_file $reports/antennas.rpt
 global_connect
 
 write_db $build_dir/grt/5_1_grt.odb
+macro_diodes_report $reports/macro_diodes.rpt
 
 # ------------------------------------------------------------------
 # Reports

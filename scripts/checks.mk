@@ -20,18 +20,20 @@ endef
 .PHONY: check-power check-power-fault check-current-density check-current-density-fault
 .PHONY: check-clock-tree check-clock-tree-fault check-views check-views-fault
 .PHONY: check-chains-final check-chains-final-fault check-scan-shift-final check-scan-shift-final-fault
+.PHONY: check-macro-diodes check-macro-diodes-fault check-antenna-strict check-antenna-strict-fault
 
 # ------------------------------------------------------------------
 # Groups
 # ------------------------------------------------------------------
 
 checks-rtl: check-four-state check-four-state-fault check-isolation check-isolation-fault \
-	check-gating-share check-gating-share-fault check-power-fault
+	check-gating-share check-gating-share-fault check-power-fault check-antenna-strict-fault
 
 checks-placed: check-scan-shift check-scan-shift-fault check-clock-tree-fault check-current-density-fault
 
 checks-routed: check-clock-tree check-power check-current-density check-views check-views-fault \
-	check-chains-final check-chains-final-fault check-scan-shift-final check-scan-shift-final-fault
+	check-chains-final check-chains-final-fault check-scan-shift-final check-scan-shift-final-fault \
+	check-macro-diodes check-macro-diodes-fault check-antenna-strict
 
 # ------------------------------------------------------------------
 # RTL and synthesized netlist
@@ -140,3 +142,36 @@ check-scan-shift-final-fault: $(CHECK_ROUTED)
 	mkdir -p $(CHECKS)
 	FAULT_IN=$(CHECK_ROUTED) FAULT_OUT=$(CHECKS)/scan_enable_lost.v openroad -exit -no_init tests/cases/scan_enable_lost.tcl > $(CHECKS)/scan_enable_lost.log
 	$(call expect_failure,scripts/scan_shift.sh $(CHECKS)/scan_enable_lost.v $(CHECKS)/scan_shift_final_fault,$(CHECKS)/scan_shift_final_fault.log,scan_shift,^FAIL scan_shift: [0-9]* of [0-9]* bits wrong)
+
+# ------------------------------------------------------------------
+# Antennas at the SRAMs
+# ------------------------------------------------------------------
+
+FINAL_GDS ?= $(BUILD)/final/6_final.gds
+
+check-macro-diodes: $(CHECK_ROUTED)
+	CHECK_ODB=$(CHECK_ROUTED) openroad -exit -no_init scripts/macro_diodes.tcl
+
+check-macro-diodes-fault: $(CHECK_ROUTED)
+	mkdir -p $(CHECKS)
+	FAULT_IN=$(CHECK_ROUTED) FAULT_OUT=$(CHECKS)/diode_removed.odb openroad -exit -no_init tests/cases/diode_removed.tcl > $(CHECKS)/diode_removed.log
+	$(call expect_failure,CHECK_ODB=$(CHECKS)/diode_removed.odb openroad -exit -no_init scripts/macro_diodes.tcl,$(CHECKS)/macro_diodes_fault.log,macro_diodes,^FAIL macro_diodes: .*u_line_store.u_ram1.u_macro/A_ADDR\[4\])
+
+# The kit's antenna rules on the final GDS, in the strict reading of
+# scripts/antenna_strict.sh (over half an hour on the full layout).
+check-antenna-strict: $(FINAL_ODB)
+	scripts/antenna_strict.sh $(FINAL_GDS) $(DESIGN) $(CHECKS)/antenna_strict $(NUM_CORES)
+
+# Generated layouts: a gate under 200 um of Metal4 without a diode, and
+# with a diode joined only by Metal5, must fail; with the diode joined on
+# Metal1 it must pass.
+check-antenna-strict-fault:
+	rm -rf $(CHECKS)/antenna_cases
+	mkdir -p $(CHECKS)/antenna_cases
+	klayout -b -r tests/cases/antenna_long_wire.py -rd out=$(CHECKS)/antenna_cases
+	$(call expect_failure,scripts/antenna_strict.sh $(CHECKS)/antenna_cases/antenna_bare.gds antenna_case $(CHECKS)/antenna_cases/bare 2,$(CHECKS)/antenna_cases/bare.log,antenna_strict,^FAIL antenna_strict: 4 markers over the limit)
+	grep -q "^antenna_strict fault: Ant.b_Metal4 .* ratio 402.4" $(CHECKS)/antenna_cases/bare.log
+	$(call expect_failure,scripts/antenna_strict.sh $(CHECKS)/antenna_cases/antenna_high.gds antenna_case $(CHECKS)/antenna_cases/high 2,$(CHECKS)/antenna_cases/high.log,antenna_strict,^antenna_strict fault: Ant.b_Metal4 .* ratio 402.4)
+	scripts/antenna_strict.sh $(CHECKS)/antenna_cases/antenna_low.gds antenna_case $(CHECKS)/antenna_cases/low 2 > $(CHECKS)/antenna_cases/low.log
+	grep -q "^PASS antenna_strict" $(CHECKS)/antenna_cases/low.log
+	@echo "antenna_strict passed the diode joined on Metal1"
