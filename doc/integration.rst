@@ -125,8 +125,8 @@ share. It is measured with sources at the crossings of such straps with the
 TopMetal1 pins of the same net, with VDD straps at y = 50 um and VSS straps at
 y = 100 um from the block's south edge, each repeated every 100 um. The drop
 in the chip's grid above those crossings comes on top of it. With those
-feed points the block drops 0.50 mV on VDD and 0.46 mV on VSS at worst
-(0.04% of 1.2 V, release run 24 R), under 2% of its 3% share.
+feed points the block drops 0.48 mV on VDD and 0.46 mV on VSS at worst
+(0.04% of 1.2 V, release run 25 R), under 2% of its 3% share.
 
 Power at the typical corner on the routed, extracted layout, each over 12
 line times of the testbench's own runs (full load: run ``workload``; idle:
@@ -145,24 +145,24 @@ Idle                0.810      0.069      0.268      0.014      1.160       0.00
 ==================  =========  =========  =========  =========  ==========  ======
 
 Release 1.2 lowered full-load power by recovering it from the clock
-network and the gate enables, and release 1.3 (run 24) keeps it. The
-sign-off's power figure on its final layout is 10.406 mW per instance
-against release 1.1's 12.063 mW (release run 24 R), so the four instances
-of a chip draw about 41.6 mW in place of 48.3 mW at full load. The
-following table gives the project's own measurement on the final layouts
-of releases 1.1 and 1.3, standard cells plus SRAMs.
+network and the gate enables, and releases 1.3 (run 24) and 1.4 (run 25)
+keep it. The sign-off's power figure on release 1.4's final layout is
+10.341 mW per instance against release 1.1's 12.063 mW (release run 25 R),
+so the four instances of a chip draw about 41.4 mW in place of 48.3 mW at
+full load. The following table gives the project's own measurement on the
+final layouts of releases 1.1 and 1.4, standard cells plus SRAMs.
 
 ==================  ===============  ===============  ====================
-Load                Release 1.1      Release 1.3      Four instances,
-                    (mW)             (mW)             release 1.3 (mW)
+Load                Release 1.1      Release 1.4      Four instances,
+                    (mW)             (mW)             release 1.4 (mW)
 ==================  ===============  ===============  ====================
-Full load           11.454 + 0.698   9.781 + 0.698    41.9
-Idle                1.160 + 0.002    1.030 + 0.002    4.1
-960-pixel lines     6.551 + 0.271    5.644 + 0.271    23.7
+Full load           11.454 + 0.698   9.717 + 0.698    41.7
+Idle                1.160 + 0.002    1.024 + 0.002    4.1
+960-pixel lines     6.551 + 0.271    5.605 + 0.271    23.5
 ==================  ===============  ===============  ====================
 
 The sign-off's window and the project's 12-line windows differ, which is
-why 10.406 mW and 10.479 mW both stand for full load. In release 1.3 idle is
+why 10.341 mW and 10.415 mW both stand for full load. In release 1.4 idle is
 10.5% and 960-pixel lines 57.7% of full load in standard-cell power,
 against the specification's 15% and 62%. Clock is the dynamic power of the
 clock network (tree buffers and clock gates), registers and logic that of
@@ -278,11 +278,17 @@ also in the README):
 - The Liberty views' arcs hold for an sg13g2_buf_4 driving every input and
   have no slew axis. A pin driven much more slowly is timed flat with the
   netlist and SPEF views (section 10).
-- The block's own register skew limit (0.30 ns) is met on release 1.3's
-  extracted layout with 0.003 ns to spare (0.297 ns, core_clk registers
-  3.387 to 3.684 ns late arrival at the slow corner, run 24), and cfg_clk
-  lies 0.047 ns ahead of core_clk. The mean insertion delay is 3.505 ns.
-  Clock slew at registers is 125.7 ps against the sign-off's 150 ps at the
-  typical corner, and port skew 0.130 ns against 0.5 ns.
-- Release 1.3 is signed off: ``make signoff`` of commit f7b5d23 exited 0
+- The block's own register skew limit (0.30 ns) is met on release 1.4's
+  extracted layout with 0.032 ns to spare (0.268 ns, core_clk registers
+  3.350 to 3.618 ns late arrival at the slow corner, run 25), and cfg_clk
+  lies 0.035 ns ahead of core_clk. The mean insertion delay is 3.457 ns.
+  Clock slew at registers is 125.3 ps against the sign-off's 150 ps at the
+  typical corner, and port skew 0.103 ns against 0.5 ns.
+- The block's GDS meets the kit's antenna rules read strictly, with the
+  SRAMs' own metal and gates, but for one logic net at a ratio of 200.2
+  against 200 (physical design document, section 11.3). The LEF abstract
+  carries no antenna values for the block's pins, so the chip's antenna
+  check counts neither the block's gate area at an input nor its wire: a
+  chip net into an input should be protected at the chip's side of the pin.
+- Release 1.4 is signed off: ``make signoff`` of commit 9220d0e exited 0
   and its release run passed (README).

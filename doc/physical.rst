@@ -34,7 +34,7 @@ scan          ``flow/scan.tcl``         shared tie cells, scan chains, lockup la
                                         port buffers
 cts           ``flow/cts.tcl``          H-tree trunk, leaf trees per gate, balance below
                                         the gates, SRAM clock lead, setup and hold repair
-grt           ``flow/grt.tcl``          global route, repair, antenna diodes
+grt           ``flow/grt.tcl``          SRAM diodes, global route, repair, antennas
 route         ``flow/route.tcl``        filler cells, detailed route
 extract       ``flow/extract.tcl``      routed parasitics at the slow, typical and
                                         fast corners
@@ -630,6 +630,69 @@ net of the write master 0.133 ns after every other, the second pass put
 1,165 stages in below it, and the final layout spread over 0.452 ns. The
 first two passes' files stay in ``clock_eco/pass1`` and ``clock_eco/pass2``.
 
+11.3 Antennas at the SRAMs
+--------------------------
+
+The kit's antenna rule holds the metal joined to a gate, summed over Metal1
+up to each layer, to 200 times the gate's area. A driver's or a diode's
+diffusion protects a gate only from the layer on which it joins the gate.
+The SRAM's abstract gives each input one gate area (0.20085 um2) and its
+own wire only up to the pin on Metal2 (up to 12.2 um2 of it), and the GDS
+holds the rest, so check_antennas judges these nets on part of their metal,
+and the kit's antenna deck, which counts any diffusion on a net as
+protection on every layer, passes them. The layout of commit c978ae6 broke
+the rule on two line-store SRAM address nets, which only the strict reading
+below showed.
+
+The grt stage therefore places an sg13g2_antennanp beside every SRAM input
+that a logic cell drives, in the first row beyond the halo at the pin's x
+position, and beside every gate that an SRAM output drives, and legalizes
+them before the first global route (``flow/macro_diodes.tcl``). The same
+procedure runs again after the global-route repair, in each clock-eco pass
+and in each timing-ECO round, before their legalization, so that a net that
+a repair changes gets its diode and is routed again; a diode already on the
+net within 30 um of an SRAM pin, or 12 um of a gate, stays. The clock-eco
+stage counts no diode as a load, and a diode on a stage's output net moves
+with the load when the stage is taken out. SRAM inputs held by a tie cell
+(A_DLY, A_BM and the BIST inputs, 1,321 pins) get none, since each tie cell
+sits on a short net beside its pins; the strict reading of run 25 below
+shows no marker on those nets.
+In run 25 the stage placed 685 diodes, one each for 381 SRAM inputs and
+304 gates, and legalization put them at most 27.91 um from an SRAM pin and
+10.13 um from a gate; the later stages kept all of them.
+
+``make check-antenna-strict`` (``scripts/antenna_strict.sh``) runs the
+kit's antenna deck on the final GDS with three edits made at run time: a
+layer's area counts unless a driver or diode of over 0.16 um2 joins the
+gate on that layer or below, and every gate is held to the limits without
+a diode. It sees the metal and gates inside the SRAMs. A marker of the
+cumulative metal rule at a ratio of 220 or less is listed and stands; any
+other marker fails. ``make check-macro-diodes`` checks on the final
+database that every diode of this section is on its net within reach. The
+table gives the strict reading on two final layouts, each deck run taking
+about 12 minutes on the full GDS.
+
+=========================  ==================================  ==================================
+Marker                     Run 25 A (flow of c978ae6,          Run 25 (flow of aa45cbd,
+                           7 threads)                          8 threads)
+=========================  ==================================  ==================================
+Over 220                   4 gates inside line store 1 on the  none
+                           nets of A_ADDR[4] and A_ADDR[5]
+                           (net25827, rx_beat[6]): 254.9 and
+                           222.5 from Metal4 up
+200 to 220                 4 gates inside line store 2:        3 gates of sg13g2_buf_4 wire25869
+                           202.1 and 207.0 from Metal2 up      (net net25858, a 380 um repeater
+                                                               net from wire25870): 200.2 from
+                                                               Metal3 up
+=========================  ==================================  ==================================
+
+Run 25 A rebuilt commit c978ae6 at seven threads, beside run 25. Its
+faults lie on the same two nets that break the rule in that commit's
+layout built at the default eight threads (ratios 256 and 224 there). The
+one net listed in run 25 is a plain logic net whose driver joins it only
+from Metal4 up; the flow places no diodes for such nets by this reading,
+so only the check sees them, and another route can bring more.
+
 12 Hand-off views
 =================
 
@@ -794,6 +857,14 @@ Setup TNS (ns)               -0.823      0.000       0           0
 Hold WNS (ns)                -0.053      +0.050      +0.070      +0.072
 Cell area with SRAMs (um2)                           1,859,425   1,852,700
 ===========================  ==========  ==========  ==========  ==========
+
+Run 25 (release 1.4: the same RTL, flow of commit aa45cbd with the
+diodes of section 11.3, built from an empty folder) gave -0.238 ns of setup
+and -0.064 ns of hold on the clock-eco stage's extraction, +0.041 and
++0.047 ns after the second ECO round, which was kept, and +0.199 and
++0.067 ns in the sign-off, with 1,856,752 um2 of cells with SRAMs. Its own
+register skew is 0.268 ns (3.350 to 3.618 ns, mean 3.457 ns) with cfg_clk
+0.035 ns ahead of core_clk (``runs/21_sram_antennas.rst``).
 
 In release 1.1 the worst paths ran from the write master's command queue
 head to the W data registers, through 31 cells and placement's buffers;

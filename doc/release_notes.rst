@@ -6,7 +6,71 @@
 whinchat-hdr release notes
 ==========================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 repairs the layout's antennas at the SRAMs, with every target
+of release 1.3 kept. The RTL is that of commit c8d3d33, as in release 1.3,
+and the outline that of release 1.1. The flow is that of commit aa45cbd,
+and the design and figures are those of commit 9220d0e. Its layout is run
+25 (``runs/21_sram_antennas.rst``).
+
+1.1 Changes from release 1.3
+----------------------------
+
+==================================  ===============================================
+Change                              Reason
+==================================  ===============================================
+A diode (sg13g2_antennanp) beside   Release 1.3's GDS broke the kit's cumulative
+each SRAM input that logic drives   antenna rule on line store 1's A_ADDR[4] and
+and each gate an SRAM output        A_ADDR[5] (ratios 254.9 and 222.5 against 200
+drives, kept through the ECO        in run 25 A), which neither check_antennas nor
+stages                              the kit's deck as installed shows
+Own checks: the kit's antenna deck  The sign-off's antenna check does not see the
+read strictly on the final GDS,     SRAMs' own metal and gates
+and the diodes on the database
+==================================  ===============================================
+
+1.2 Verdict
+-----------
+
+``make signoff NUM_CORES=8`` from a clean checkout of 9220d0e on run 25's
+build (no stage rebuilt) ran its whole sign-off (run 25 S), which ended::
+
+    SIGNOFF PASS whinchat_hdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the kit's extra DRC rules (862 rules), and its own checks after it all
+passed, each rejecting its bad input; ``make signoff`` exited 0. The
+release run from another clean checkout of the same commit on a copy of
+the same build (run 25 R) ended with the same verdict: power_mw 10.341 mW
+(goal at most 10.85 mW), setup +0.199 ns and hold +0.067 ns (both modes,
+every corner), clock slew at registers 125.3 ps at the typical corner
+(limit 150 ps), port skew 0.103 ns at worst in the functional mode (0.162 ns
+in shift, against 1.2 ns), static IR drop 0.040% on VDD and
+0.038% on VSS, DRC (590 rules) and LVS clean, coverage 100%, mutants 26 of
+30 and 17 of 20 with the sign-off bench alone. Neither run checked density.
+Release 1.4 is signed off.
+
+==============================  ==================================================
+Own check                       Run 25
+==============================  ==================================================
+Antennas, strict reading        no marker over 220; 3 gates of one logic net at
+                                200.2 stand (physical design document, 11.3)
+SRAM diodes on the database     381 SRAM inputs within 27.91 um, 304 gates within
+                                10.13 um
+Clock skew, core_clk            0.268 ns over 9,215 registers (limit 0.30 ns)
+cfg_clk against core_clk        0.035 ns ahead (limit 0.10 ns)
+Idle power                      10.5% of full load (limit 15%)
+960-pixel-line power            57.7% of full load (limit 62%)
+Clock-gating share              99.84% of 9,326 flops
+Current density                 17.2% of the limit at worst
+Views read-back                 LEF clean; Liberty at most 0.0018 ns optimistic
+Scan chains, final database     8 chains traced in stitched order, each shifts
+                                end to end
+Four-state, isolation           pass
+==============================  ==================================================
+
+2 Release 1.3
 =============
 
 Release 1.3 repairs four rules of the specification that release 1.2 broke
@@ -15,7 +79,7 @@ commit f7b5d23: the RTL of commit c8d3d33, the outline of release 1.1, and
 the flow of commit 681a30f. Its layout is run 24
 (``runs/20_rtl_repairs.rst``).
 
-1.1 Changes from release 1.2
+2.1 Changes from release 1.2
 ----------------------------
 
 The following table lists what changed and why.
@@ -46,7 +110,7 @@ The specification now also states the write-response latency of the
 no-overflow guarantee (220 cycles), the burst order between passes, and the
 rules of section 3.2 for a completed access.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 A partial sign-off run with ``--record`` on run 24's final layout (timing,
@@ -60,7 +124,7 @@ layout's slow extraction read core_clk skew 0.297 ns over 9,215 registers
 (limit 0.30 ns), mean insertion delay 3.505 ns, and cfg_clk 0.047 ns ahead
 of core_clk (limit 0.10 ns).
 
-1.3 Verdict
+2.3 Verdict
 -----------
 
 The release run, ``signoff run --release`` from a clean checkout of
@@ -97,7 +161,7 @@ Scan chains, final database     8 chains traced in stitched order, each shifts
 Four-state, isolation           pass
 ==============================  ==================================================
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 recovers power. The specification's limits add a goal of at
@@ -106,7 +170,7 @@ target of release 1.1 kept. The design is that of commit 5c9c42b: the RTL
 of commit fafe24f, the outline of release 1.1, and the flow of commit
 6e66fd8. Its layout is run 22 (``runs/19_power_recovery.rst``).
 
-2.1 Changes from release 1.1
+3.1 Changes from release 1.1
 ----------------------------
 
 The following table lists what changed and why.
@@ -133,7 +197,7 @@ Extra bench ``line_cut_tb``      It catches the one mutant of the new enables th
                                  the other benches leave alive
 ===============================  ==================================================
 
-2.2 Figures
+3.2 Figures
 -----------
 
 A partial sign-off run with ``--record`` on run 22's final layout (timing,
@@ -149,7 +213,7 @@ release 1.1, because the clusters of eight reach their registers later
 than the builder's trees did, and the skew margin grew from 0.009 to
 0.022 ns.
 
-2.3 Verdict
+3.3 Verdict
 -----------
 
 The release run, ``signoff run --release`` from a clean checkout of
@@ -190,7 +254,7 @@ with the kit's extra DRC rules (862 rules in 6,336 s) and mutants 28 of 30
 and 20 of 20 with the extra benches. Its own checks after it all passed,
 and ``make signoff`` exited 0. Release 1.2 is signed off.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is commit 6f12e16: the frozen RTL of commit b7f1a1a, the frozen
@@ -203,7 +267,7 @@ The release run is run 21: ``make signoff`` from a clean checkout of
 --release`` on the same final database, started once ``make signoff`` had
 begun its own sign-off run.
 
-3.1 Changes from release 1.0
+4.1 Changes from release 1.0
 ----------------------------
 
 The following table lists what changed and why.
@@ -228,7 +292,7 @@ the tile encoder's unit gate     or the backlog SRAM's use, which the
 and the backlog SRAM             microarchitecture now specifies
 ===============================  ==================================================
 
-3.2 Verdict
+4.2 Verdict
 -----------
 
 The release run ended::
@@ -264,7 +328,7 @@ Views read-back                 LEF clean; Liberty at most 0.0036 ns optimistic,
 Four-state, isolation, scan     pass
 ==============================  ==================================================
 
-3 Pending
+5 Pending
 =========
 
 ``tb/pending``, the project's only pending list, is empty. The margins that remained thin in release 1.1 are the clock
@@ -274,7 +338,7 @@ all-mutants bar at a release (26 of 30 against 26, with two survivors
 whose change the specification leaves free). The integration notes,
 section 11, give what a chip must know of them.
 
-4 Views
+6 Views
 =======
 
 ``make views`` writes the hand-off views from the final database into
@@ -283,7 +347,7 @@ the own checks. The integration notes (``doc/integration.rst``, section 10)
 list them with what each was checked against and how a chip reads the late
 and early Liberty views.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is commit 66a8447 (run 20). A ``v1.0`` tag was made only in a

@@ -472,13 +472,34 @@ predates the LINE_BEATS clamp of b7f1a1a.
      - 0
      - 0
      - 1,859,425 (final, with SRAMs)
+   * - 25 A
+     - c8d3d33
+     - ``make final`` of commit c978ae6 at 7 threads, to read the kit's
+       antenna rules strictly on its GDS: 16 markers over 220 at line
+       store 1's A_ADDR[4] and A_ADDR[5]
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,859,425 (final, with SRAMs)
+   * - 25
+     - c8d3d33
+     - ``make final`` of commit aa45cbd (diodes at the SRAMs); strict
+       antenna reading passes, own skew 0.268 ns
+     - +0.199 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - 0
+     - 0
+     - 1,856,752 (final, with SRAMs)
 
 ``signoff.csv`` is written by ``signoff run --record``; the sign-off's
 record check holds each whole run's main figures to it within 2%. It now
 holds the figures of a partial sign-off run (timing, power, bench, routing,
 size and placement checks, ``--only`` without the decks, ``--record``) on
-run 21's final layout, which equal those of run 21 S. Run 21 itself was
-held to the figures of the same partial run on trial t22a's layout.
+run 25's final layout, written at commit 9220d0e, which runs 25 S and 25 R
+met.
 
 2 Records
 =========
@@ -512,3 +533,5 @@ Each run that decided something has a short record beside this file:
   tighter gate enables and run 22.
 - ``20_rtl_repairs.rst``: release 1.3's RTL repairs and their tests, runs
   23, 24 A, 24 B and 24.
+- ``21_sram_antennas.rst``: release 1.4's antenna diodes at the SRAMs, the
+  strict antenna reading, runs 25 A and 25 and their sign-off (25 S, 25 R).

@@ -11,105 +11,112 @@ AXI4. It is hardened as one flat block, `whinchat_hdr`, in IHP SG13G2 at
 
 ![Routed layout of whinchat_hdr](runs/layout_final.png)
 
-The picture is the final layout of run 24, release 1.3's design (RTL of
-commit c8d3d33, flow of commit 681a30f): the four
+The picture is the final layout of run 25, release 1.4's design (RTL of
+commit c8d3d33, flow of commit aa45cbd): the four
 line-store SRAMs on the west half, the tile encoder's row SRAM north-east
 and the output FIFO SRAM south-east, with the logic in the channels between
 them.
 
 ## Status
 
-**Release 1.3 (RTL repairs) is signed off: `make signoff` of commit
-f7b5d23 exited 0 and the release run passed.** Release 1.3 mends four
-rules of the specification that release 1.2 broke at its ports: a pair of
-at most 12 bits a pixel dropped after one WREADY stall (section 9.4), a
-resent pair's second pass overwritten by its first pass's backlog (sections
-8.6 and 9.2), and two AXI4-Lite response cases around a core reset
-(section 3.2). Each has a testbench case that fails on release 1.2 and
-passes now (`runs/20_rtl_repairs.rst`). The scan chains are traced and
-shifted on the final database in `make signoff`. The repairs' first
-layout, run 23, missed the project's clock skew limit (0.452 ns) and the
-sign-off's clock slew limit at two registers (181 ps), so the clock balance
-on the extraction was changed (spread leaf nets split, late leaf nets lose
-stages, three passes) and run again.
+**Release 1.4 (antenna diodes at the SRAMs) is signed off: `make signoff`
+of commit 9220d0e exited 0 and the release run passed.** Release 1.3's GDS
+broke the kit's cumulative antenna rule on two nets into line store 1
+(A_ADDR[4] and A_ADDR[5], ratios 254.9 and 222.5 against 200 from Metal4
+up, read on run 25 A, a rebuild of commit c978ae6), which neither the
+sign-off's antenna check nor the kit's antenna deck as installed shows,
+since the SRAM abstract hides the macro's own metal and gates. The flow now
+places a diode beside every SRAM input that logic drives and every gate
+that an SRAM output drives, and keeps them through the ECO stages
+(`flow/macro_diodes.tcl`, physical design document section 11.3). Two own
+checks were added to `make signoff`: the kit's antenna deck read strictly
+on the final GDS (`make check-antenna-strict`, about 13 minutes), and the
+diodes on the final database (`make check-macro-diodes`), each seen to fail
+on bad inputs.
 
-Run 24 is run 23's build (`make final` of commit c8d3d33 at 8 threads)
-continued from the clock-eco stage with the flow of commit 681a30f at 8
-threads. Its figures were recorded into `runs/signoff.csv` by a partial
-sign-off run with `--record` (commit f7b5d23). `make signoff NUM_CORES=10`
-from a clean checkout of f7b5d23 on run 24's build (no stage rebuilt) ran
-the whole sign-off (run 24 S, `runs/20_whole_signoff_24S.txt`), which ended
-`SIGNOFF PASS whinchat_hdr: 30 passed; not applicable: frozen, rebuilt,
-levels, faults` with the kit's extra DRC rules (862 rules), and every own
-check after it passed and rejected its bad input
-(`runs/20_own_checks_run24.txt`), among them the chain trace and scan shift
-on the final database. `make` exited 0. The release run, `signoff run
---release` from the same checkout on the same build (run 24 R,
-`runs/20_release_run_24R.txt`), ended with the same verdict: **power_mw
-10.406 mW** (goal at most 10.85 mW), setup +0.249 ns, hold +0.070 ns, clock
-slew at registers 125.7 ps (limit 150 ps), mutants 26 of 30 and 17 of 20
-with the sign-off bench alone. CI (`.ci/run` with an empty HOME, which runs
-`make test`) passed on commit 3d1bfb1 in about 10 minutes; later commits
-change documents and run records only.
+Run 25 is `make final` of commit aa45cbd at 8 threads from an empty build
+folder. Its figures were recorded into `runs/signoff.csv` by a partial
+sign-off run with `--record` (commit 9220d0e). `make signoff NUM_CORES=8`
+from a clean checkout of 9220d0e on a copy of run 25's build (no stage
+rebuilt) ran the whole sign-off (run 25 S, `runs/21_whole_signoff_25S.txt`),
+which ended `SIGNOFF PASS whinchat_hdr: 30 passed; not applicable: frozen,
+rebuilt, levels, faults` with the kit's extra DRC rules (862 rules), and
+every own check after it passed and rejected its bad input
+(`runs/21_own_checks_run25.txt`). `make` exited 0. The release run,
+`signoff run --release` from another clean checkout of 9220d0e on another
+copy of the build (run 25 R, `runs/21_release_run_25R.txt`), ended with the
+same verdict: **power_mw 10.341 mW** (goal at most 10.85 mW), setup
++0.199 ns, hold +0.067 ns, clock slew at registers 125.3 ps (limit 150 ps),
+mutants 26 of 30 and 17 of 20 with the sign-off bench alone. CI (`.ci/run`
+with an empty HOME, which runs `make test`) passed on commit 3d1bfb1 in
+about 10 minutes; it has not been run on release 1.4's commits, which add
+the strict reading's bad-input run (`make check-antenna-strict-fault`) to
+`make test`.
 
-Release 1.2 (commit f49e410) and release 1.1 were signed off; their
-figures are in `doc/release_notes.rst`. Release 1.2's RTL breaks the four
-rules above.
+Release 1.3 (commit f7b5d23), 1.2 (commit f49e410) and 1.1 were signed off;
+their figures are in `doc/release_notes.rst`. Their layouts break the
+antenna rule as above where it was read (release 1.3's); release 1.2's RTL
+also breaks four rules of the specification that release 1.3 mended.
 
-Thin margins that an integrator should know, in release 1.3: the own clock
-skew limit is met by 0.003 ns (0.297 ns against 0.30 ns), and the
-all-mutants bar at a release with no margin (26 of 30 with the sign-off
-bench alone; 28 of 30 with the extra benches). The Liberty views have no
-slew axis.
+Thin margins and weaknesses, each with its figure: the strict antenna
+reading of run 25 lists one logic net (net25858, three gates of
+sg13g2_buf_4 wire25869) at a ratio of 200.2, over the kit's 200 and within
+the 220 that the check lets stand; the flow places no diode for such logic
+nets, so another route can bring more, and only the check sees them. The
+release mutant bar still has no margin (26 of 30 with the sign-off bench
+alone; 28 of 30 with the extra benches). The Liberty views have no slew
+axis.
 
 Closed: the specification and its documents; the RTL of release 1.3
 (c8d3d33) and the frozen outline; the bench with every run passing on RTL,
 the synthesized and the final netlist; coverage and mutant bars; the flow
-from synthesis to GDS; release 1.3's `make signoff` and release run on run
-24; CI on commit 3d1bfb1. Open: nothing of release 1.3's targets.
+from synthesis to GDS; release 1.4's `make signoff` and release run on run
+25. Open: CI on release 1.4's commits.
 
 ## Targets and results
 
-Figures of release 1.3's build (run 24) from its release run (run 24 R:
-`signoff run --release` from a clean checkout of commit f7b5d23 on run
-24's build) and from the project's own checks in `make signoff` of the
+Figures of release 1.4's build (run 25) from its release run (run 25 R:
+`signoff run --release` from a clean checkout of commit 9220d0e on run
+25's build) and from the project's own checks in `make signoff` of the
 same commit on the same build (all passing, each bad input rejected),
-unless a row names another run. `runs/signoff.csv` holds run 24's figures.
+unless a row names another run. `runs/signoff.csv` holds run 25's figures.
 Earlier releases' figures are in `doc/release_notes.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, in the release run and in `make signoff`'s whole run | 24 R; 24 S |
-| Full-load power | power_mw at most 10.85 mW | 10.406 mW in the sign-off's workload window (release 1.2: 10.402 mW); over the project's 12-line window 9.781 mW of standard cells (clock 3.17, registers 5.27, logic 1.33, leakage 0.01 mW) and 0.70 mW of SRAMs | 24 R; own check |
-| Setup at the slow corner, func | >= 0 ns at 8.340 ns | +0.249 ns | 24 R |
-| Hold, both modes, every corner | >= 0 ns | +0.070 ns | 24 R |
-| Port skew | within 0.5 ns of the mean at port registers | 0.130 ns at worst (core_clk, slow) | 24 R |
-| Clock slew at registers | 150 ps at the typical corner | 125.7 ps | 24 R |
-| Slew, capacitance, fanout, port buffers | within the limits | met | 24 R |
-| DRC (kit decks) | clean | clean, with the kit's extra rules in run 24 S (862 rules; the release bars run 590); density not checked | 24 R; 24 S |
-| LVS | clean | clean (SRAMs as black boxes) | 24 R |
-| Antennas, routing | none | none | 24 R |
-| Static IR drop | <= 3% per rail | 0.041% (0.50 mV VDD), 0.039% (0.46 mV VSS) | 24 R |
-| Idle power | <= 15% of full load | 10.5% (1.030 of 9.781 mW) | own check |
-| 960-pixel-line power | <= 62% of full load | 57.7% (5.644 of 9.781 mW) | own check |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, in the release run and in `make signoff`'s whole run | 25 R; 25 S |
+| Full-load power | power_mw at most 10.85 mW | 10.341 mW in the sign-off's workload window (release 1.3: 10.406 mW); over the project's 12-line window 9.717 mW of standard cells (clock 3.10, registers 5.27, logic 1.33, leakage 0.01 mW) and 0.70 mW of SRAMs | 25 R; own check |
+| Setup at the slow corner, func | >= 0 ns at 8.340 ns | +0.199 ns | 25 R |
+| Hold, both modes, every corner | >= 0 ns | +0.067 ns | 25 R |
+| Port skew | within 0.5 ns of the mean at port registers (1.2 ns in shift) | 0.103 ns at worst (core_clk, slow); 0.162 ns in shift | 25 R |
+| Clock slew at registers | 150 ps at the typical corner | 125.3 ps | 25 R |
+| Slew, capacitance, fanout, port buffers | within the limits | met | 25 R |
+| DRC (kit decks) | clean | clean, with the kit's extra rules in run 25 S (862 rules; the release bars run 590); density not checked | 25 R; 25 S |
+| LVS | clean | clean (SRAMs as black boxes) | 25 R |
+| Antennas, routing | none | none | 25 R |
+| Antennas in the GDS, the kit's deck read strictly, SRAMs' own metal and gates included | the kit's limit, a ratio of 200; a ratio up to 220 may stand | none over 220; one logic net (net25858, 3 gates) at 200.2, over 200, stands (physical design document, 11.3) | own check (run 25 S) |
+| Diodes at the SRAMs | one beside each SRAM input driven by logic and each gate an SRAM output drives | 381 SRAM inputs within 27.91 um, 304 gates within 10.13 um; 1,321 tied inputs without | own check |
+| Static IR drop | <= 3% per rail | 0.040% (0.48 mV VDD), 0.038% (0.46 mV VSS) | 25 R |
+| Idle power | <= 15% of full load | 10.5% (1.024 of 9.717 mW) | own check |
+| 960-pixel-line power | <= 62% of full load | 57.7% (5.605 of 9.717 mW) | own check |
 | Flops behind clock gates | >= 90% | 99.84% | own check |
 | Operand isolation | no operand toggles while a lane is empty | 0 changes | own check |
-| Current density | within the technology LEF's DCCURRENTDENSITY | 17.4% of the limit at worst (VSS, Metal1), 0 segments over | own check |
-| Clock skew and insertion (own limits) | 0.30 ns; cfg_clk within 0.10 ns of core_clk | 0.297 ns at a mean insertion of 3.505 ns; cfg_clk 0.047 ns ahead of core_clk | own check |
-| Views read back | LEF and Liberty as a user reads them; Liberty at most 0.005 ns optimistic and 0.010 ns pessimistic | LEF clean; Liberty at most 0.0020 ns optimistic and 0.0001 ns pessimistic, every port and both resets compared at all three corners | own check |
-| Throughput | merge_rate_pct 100 | 100 | 24 R |
-| Bench runs, gate-level runs | all pass | 12 runs pass on RTL; every run on each netlist from three random starts and all ones (24 items) | 24 R |
-| Equivalence, RTL against netlist | pass | pass (scan_en = 0) | 24 R |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 85% with the sign-off bench alone (release bars); 93.3% and 100% with the extra benches | 24 R; 24 S |
-| Line and branch coverage | 90% | 100% of lines and branches (3 points excluded with reason) | 24 R |
-| Cells | at most 60,000 | 50,121 synthesized | 24 R |
-| Outline | 4:1 rectangle, fixed at RTL freeze | 3,794.88 x 948.78 um die, 3,759.36 x 910.98 um core | 24 R |
-| Core utilization | 52% at the start | 54% final (cells with SRAMs) | 24 R |
+| Current density | within the technology LEF's DCCURRENTDENSITY | 17.2% of the limit at worst (VSS, Metal1), 0 segments over | own check |
+| Clock skew and insertion (own limits) | 0.30 ns; cfg_clk within 0.10 ns of core_clk | 0.268 ns at a mean insertion of 3.457 ns; cfg_clk 0.035 ns ahead of core_clk | own check |
+| Views read back | LEF and Liberty as a user reads them; Liberty at most 0.005 ns optimistic and 0.010 ns pessimistic | LEF clean; Liberty at most 0.0018 ns optimistic and 0.0001 ns pessimistic, every port and both resets compared at all three corners | own check |
+| Throughput | merge_rate_pct 100 | 100 | 25 R |
+| Bench runs, gate-level runs | all pass | 12 runs pass on RTL; every run on each netlist from three random starts and all ones (24 items) | 25 R |
+| Equivalence, RTL against netlist | pass | pass (scan_en = 0) | 25 R |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 85% with the sign-off bench alone (release bars); 93.3% and 100% with the extra benches | 25 R; 25 S |
+| Line and branch coverage | 90% | 100% of lines and branches (3 points excluded with reason) | 25 R |
+| Cells | at most 60,000 | 50,121 synthesized | 25 R |
+| Outline | 4:1 rectangle, fixed at RTL freeze | 3,794.88 x 948.78 um die, 3,759.36 x 910.98 um core | 25 R |
+| Core utilization | 52% at the start | 54% final (cells with SRAMs) | 25 R |
 | Scan | 8 chains of about equal length, each shifting end to end | 8 chains of 1,165 to 1,166 flops, one lockup latch; on the final database every chain holds its stitched order and shifts end to end in simulation | own checks on the final database (`check-chains-final`, `check-scan-shift-final`) |
 
-The sign-off reads the worst path 0.14 ns better than the flow's own
-extraction does in run 24 (0.19 ns in run 22), so the flow's judgement is
-the pessimistic one.
+In run 24 the sign-off read the worst path 0.14 ns better than the flow's
+own extraction did (0.19 ns in run 22), so the flow's judgement was the
+pessimistic one; run 25's worst paths were not compared.
 
 ## Tools
 
@@ -121,7 +128,7 @@ The project needs these installed tools:
 | OpenROAD-flow-scripts (`$FLOW_HOME`) | synthesis with Yosys |
 | OpenROAD | the project's own floorplan, grid, placement, scan, clock tree, routing, extraction, ECO, final and view stages |
 | Verilator, Icarus Verilog | testbench and the project's own simulations |
-| KLayout | GDS streaming and layout pictures |
+| KLayout | GDS streaming, layout pictures, and the kit's antenna deck read strictly |
 | IHP SG13G2 PDK (`$PDK_ROOT`) | standard cells and SRAM macros |
 | Python 3 with pytest | the reference model and its tests |
 
@@ -135,6 +142,8 @@ The project needs these installed tools:
 | `make signoff` | every stage to GDS, then the whole `signoff run` and the project's own checks |
 | `make checks-rtl`, `checks-placed`, `checks-routed` | the project's own checks, each with its bad-input run |
 | `make check-views` | the views read back: LEF abstract in a fresh database, Liberty views against the netlist and SPEF (part of `checks-routed`) |
+| `make check-antenna-strict` | the kit's antenna deck on the final GDS with the edits of `scripts/antenna_strict.sh` (about 13 minutes; part of `checks-routed`) |
+| `make check-macro-diodes` | a diode beside every SRAM input driven by logic and every gate an SRAM output drives, on the final database (part of `checks-routed`) |
 | `python3 model/make_vectors.py` | regenerates the bench vectors from the reference model |
 
 `build/` holds every result. A stage is rebuilt when the content of its
