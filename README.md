@@ -48,10 +48,9 @@ copy of the build (run 25 R, `runs/21_release_run_25R.txt`), ended with the
 same verdict: **power_mw 10.341 mW** (goal at most 10.85 mW), setup
 +0.199 ns, hold +0.067 ns, clock slew at registers 125.3 ps (limit 150 ps),
 mutants 26 of 30 and 17 of 20 with the sign-off bench alone. CI (`.ci/run`
-with an empty HOME, which runs `make test`) passed on commit 3d1bfb1 in
-about 10 minutes; it has not been run on release 1.4's commits, which add
-the strict reading's bad-input run (`make check-antenna-strict-fault`) to
-`make test`.
+with an empty HOME, which runs `make test`, now with the strict reading's
+bad-input run `make check-antenna-strict-fault`) passed on commit 4a9ccb6
+in about 12 minutes; later commits change documents only.
 
 Release 1.3 (commit f7b5d23), 1.2 (commit f49e410) and 1.1 were signed off;
 their figures are in `doc/release_notes.rst`. Their layouts break the
@@ -71,7 +70,8 @@ Closed: the specification and its documents; the RTL of release 1.3
 (c8d3d33) and the frozen outline; the bench with every run passing on RTL,
 the synthesized and the final netlist; coverage and mutant bars; the flow
 from synthesis to GDS; release 1.4's `make signoff` and release run on run
-25. Open: CI on release 1.4's commits.
+25; CI on commit 4a9ccb6. Open: nothing of release 1.4's targets; the
+thin margins and weaknesses above stay listed.
 
 ## Targets and results
 
