@@ -640,9 +640,9 @@ The SRAM's abstract gives each input one gate area (0.20085 um2) and its
 own wire only up to the pin on Metal2 (up to 12.2 um2 of it), and the GDS
 holds the rest, so check_antennas judges these nets on part of their metal,
 and the kit's antenna deck, which counts any diffusion on a net as
-protection on every layer, passes them. The layout of commit c978ae6 broke
-the rule on two line-store SRAM address nets, which only the strict reading
-below showed.
+protection on every layer, passes them. Without the diodes below, the
+layout breaks the rule on two line-store SRAM address nets, which only the
+strict reading below shows (run 25 A in the table).
 
 The grt stage therefore places an sg13g2_antennanp beside every SRAM input
 that a logic cell drives, in the first row beyond the halo at the pin's x
@@ -686,12 +686,11 @@ Over 220                   4 gates inside line store 1 on the  none
                                                                Metal3 up
 =========================  ==================================  ==================================
 
-Run 25 A rebuilt commit c978ae6 at seven threads, beside run 25. Its
-faults lie on the same two nets that break the rule in that commit's
-layout built at the default eight threads (ratios 256 and 224 there). The
-one net listed in run 25 is a plain logic net whose driver joins it only
-from Metal4 up; the flow places no diodes for such nets by this reading,
-so only the check sees them, and another route can bring more.
+Run 25 A is ``make final`` of commit c978ae6, the flow without these
+diodes, at seven threads. The one net listed in run 25 is a plain logic
+net whose driver joins the gates only above Metal3 (the ratio grows on
+Metal3 and no further); the flow places no diodes for such nets by this
+reading, so only the check sees them, and another route can bring more.
 
 12 Hand-off views
 =================

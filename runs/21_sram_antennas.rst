@@ -6,9 +6,10 @@
 Runs 25 A and 25: antenna diodes at the SRAMs (release 1.4)
 ===========================================================
 
-The final GDS of commit c978ae6 (release 1.3) breaks the kit's cumulative
-antenna rule (metal over gate area, limit 200) on two nets into line-store
-SRAM 1: A_ADDR[4] (net25827) and A_ADDR[5] (rx_beat[6]), from Metal4 up.
+Without diodes at the SRAMs, the final GDS of release 1.3's flow (commit
+c978ae6, rebuilt as run 25 A) breaks the kit's cumulative antenna rule
+(metal over gate area, limit 200) on two nets into line-store SRAM 1:
+A_ADDR[4] (net25827) and A_ADDR[5] (rx_beat[6]), from Metal4 up.
 check_antennas and the sign-off's antenna and routing checks pass it, since
 the SRAM abstract shows neither the macro's own wire nor where the route
 joins the gate, and the kit's antenna deck passes it too, since it counts
@@ -71,8 +72,8 @@ held by tie cells have no diode, and the strict reading shows no marker on
 their nets.
 
 The one net listed in run 25 is a repeater net of logic, 380 um from
-sg13g2_buf_4 wire25870 to wire25869, whose driver joins it only from
-Metal4 up. The flow places no diode for such a net, so another route can
+sg13g2_buf_4 wire25870 to wire25869, whose driver joins the gates only
+above Metal3 (the ratio grows on Metal3 and no further). The flow places no diode for such a net, so another route can
 bring more like it; only the check sees them.
 
 3 Sign-off of run 25
