@@ -43,8 +43,10 @@ document, section 11.3, gives the mechanism and the remedy.
 Run 25 A is ``make final`` of commit c978ae6 at NUM_CORES=7, in a clone of
 its own beside run 25. Run 25 is ``make final`` of commit aa45cbd (the
 diodes of ``flow/macro_diodes.tcl``) at the default eight threads, from an
-empty build folder, followed by ``make views``. Both decks ran on the final
-GDS with ``scripts/antenna_strict.sh`` at seven threads (697 s for run 25 A,
+empty build folder, followed by ``make views``. On run 25 A's GDS the kit's antenna deck as
+installed reports no marker, and ``signoff run --only antenna,routing``
+passes both checks (``runs/21_kit_checks_25A.txt``). Both strict readings
+ran on the final GDS with ``scripts/antenna_strict.sh`` at seven threads (697 s for run 25 A,
 706 s for run 25). ``runs/21_antenna_strict_25A.txt`` holds run 25 A's
 output; run 25's is in ``runs/21_own_checks_run25.txt``.
 
