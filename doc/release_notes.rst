@@ -21,11 +21,11 @@ and the design and figures are those of commit 9220d0e. Its layout is run
 ==================================  ===============================================
 Change                              Reason
 ==================================  ===============================================
-A diode (sg13g2_antennanp) beside   Release 1.3's GDS broke the kit's cumulative
-each SRAM input that logic drives   antenna rule on line store 1's A_ADDR[4] and
-and each gate an SRAM output        A_ADDR[5] (ratios 254.9 and 222.5 against 200
-drives, kept through the ECO        in run 25 A), which neither check_antennas nor
-stages                              the kit's deck as installed shows
+A diode (sg13g2_antennanp) beside   Release 1.3's flow, rebuilt as run 25 A, breaks
+each SRAM input that logic drives   the kit's cumulative antenna rule on line store
+and each gate an SRAM output        1's A_ADDR[4] and A_ADDR[5] (ratios 254.9 and
+drives, kept through the ECO        222.5 against 200), which neither the sign-off
+stages                              nor the kit's deck as installed shows
 Own checks: the kit's antenna deck  The sign-off's antenna check does not see the
 read strictly on the final GDS,     SRAMs' own metal and gates
 and the diodes on the database

@@ -20,12 +20,13 @@ them.
 ## Status
 
 **Release 1.4 (antenna diodes at the SRAMs) is signed off: `make signoff`
-of commit 9220d0e exited 0 and the release run passed.** Release 1.3's GDS
-broke the kit's cumulative antenna rule on two nets into line store 1
-(A_ADDR[4] and A_ADDR[5], ratios 254.9 and 222.5 against 200 from Metal4
-up, read on run 25 A, a rebuild of commit c978ae6), which neither the
-sign-off's antenna check nor the kit's antenna deck as installed shows,
-since the SRAM abstract hides the macro's own metal and gates. The flow now
+of commit 9220d0e exited 0 and the release run passed.** Without diodes
+at the SRAMs the layout breaks the kit's cumulative antenna rule on two
+nets into line store 1 (A_ADDR[4] and A_ADDR[5], ratios 254.9 and 222.5
+against 200 from Metal4 up, read on run 25 A, a rebuild of commit c978ae6
+at 7 threads), which neither the sign-off's antenna check nor the kit's
+antenna deck as installed shows, since the SRAM abstract hides the macro's
+own metal and gates. The flow now
 places a diode beside every SRAM input that logic drives and every gate
 that an SRAM output drives, and keeps them through the ECO stages
 (`flow/macro_diodes.tcl`, physical design document section 11.3). Two own
@@ -53,9 +54,10 @@ bad-input run `make check-antenna-strict-fault`) passed on commit 4a9ccb6
 in about 12 minutes; later commits change documents only.
 
 Release 1.3 (commit f7b5d23), 1.2 (commit f49e410) and 1.1 were signed off;
-their figures are in `doc/release_notes.rst`. Their layouts break the
-antenna rule as above where it was read (release 1.3's); release 1.2's RTL
-also breaks four rules of the specification that release 1.3 mended.
+their figures are in `doc/release_notes.rst`. Their flows place no
+diodes at the SRAMs, and their own layouts were not read strictly for
+antennas; release 1.2's RTL also breaks four rules of the specification
+that release 1.3 mended.
 
 Thin margins and weaknesses, each with its figure: the strict antenna
 reading of run 25 lists one logic net (net25858, three gates of
